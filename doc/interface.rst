@@ -213,9 +213,11 @@ more than 12 credits, so a return beyond that count is ignored. Because the
 grant of an instruction reserves the credits for all its beats, an instruction
 is granted only while the credits not yet reserved cover its beats.
 
-A credit returned at edge T can be reserved by a grant about eight clocks after
-the beat that used it left the port. The receiver must hold at least 8 beats
-for the full rate, and 12 are planned.
+A credit returned at edge T can be reserved by a grant at edge T + 2. From the
+grant that reserves a credit to the grant that can reserve it again takes about
+eight clocks when the receiver returns each credit in the clock after its beat,
+so the receiver must hold at least 8 beats for the full rate, and 12 are
+planned.
 
 Intake
 ------
@@ -281,8 +283,11 @@ any order and can interleave with those of other instructions.
 The pipe presents no writeback of an instruction before the edge after the one
 at which that instruction's op_last beat is sampled, because an early write
 could overwrite a source that a later beat of the same instruction still has
-to read. The full gather rate is specified while every writeback is sampled at
-most 8 edges after the op_last beat of its instruction.
+to read. The full gather rate is specified while every writeback is sampled 1
+to 8 edges after the op_last beat of its instruction and does not land on the
+two clocks in which its thread's next instruction reads its macros. In a
+seven-thread rotation that read comes fourteen clocks after the thread's last
+one, so a writeback at 7 or 8 edges can meet it and stall that read.
 
 A writeback slot is taken at the grant for each destination register and freed
 when that register's write reaches its macro. There are eight slots, and the

@@ -1,0 +1,208 @@
+Carronade-TA design review
+==========================
+
+Before design work started, the plan of Carronade-TA was read by reviewers who
+had only the customer's requirements and the plan. They worked concrete cases
+through it step by step, recomputed its area, pin, timing, clock and power
+budgets, and reported only faults that they could show with a failing case.
+The plan was then fixed, and it is now the Carronade-TA specification. Rows R1
+to R17 come from that reading. Rows S1 to S5 come from a second reading of the
+fixed plan.
+
+The last column names the testbench run (workload, latency, random, writes,
+sends, intake, credits, reset, regions) or the flow run that covers the
+finding. A later change to the architecture is reviewed in the same way and
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Partial writes were read back through the thread multiplexers. With
+       seven threads sending two-source SIMD8 instructions with word
+       destinations (dword enables 0x0F), each writeback stalled one decode.
+       The rate fell to 2 beats in 3 clocks (67%) and the second beat left in
+       cycle 8, although no read met a write on one macro.
+     - high
+     - The merge is done in the macro's own access logic from its rd_out. A
+       partial write holds only its own macro, for two clocks, and never a
+       thread multiplexer.
+     - workload, with partial writebacks to threads not being read
+   * - R2
+     - The write scheduler claimed macros only. The write half of a partial
+       write and a full writeback to another macro both drove the writeback
+       bus in one clock, and one register was corrupted.
+     - high
+     - Each write bus is claimed like a macro and carries one write per clock.
+       The write half of a partial write reserves its bus.
+     - writes
+   * - R3
+     - A send was granted while all four send slots of its thread were busy.
+       Its response range was not tracked, so a later reader got stale data,
+       and mr_tag could not name the send.
+     - high
+     - A send with response needs a free send slot of its thread. The slot
+       number goes out on op_inst and comes back on mr_tag. A send without
+       response takes no slot.
+     - sends
+   * - R4
+     - in_ready, mr_ready and op_valid were reset at the same edge as the
+       logic behind them, so a transfer completed at that edge and was lost.
+     - high
+     - ``reset_sync`` gives a port reset that is asserted one clock before the
+       core reset and released one clock after it.
+     - reset
+   * - R5
+     - Writebacks and returns of instructions granted before a reset arrived
+       after it. They freed slots that the reset had already cleared and could
+       overflow the writeback buffer.
+     - high
+     - rst_n is the execution unit's reset, so the dispatcher, the pipe and the
+       message unit drop their outstanding traffic with the block. The minimum
+       reset length is 16 clocks.
+     - reset
+   * - R6
+     - One valid/ready link fed the per-thread queues, so the third
+       instruction of a waiting thread blocked the link for every thread. With
+       a 200-clock wait the rate fell to 7%, and the link deadlocked when the
+       waiting thread depended on a thread queued behind it.
+     - high
+     - Intake credits per thread on in_credit, two per thread. in_ready is low
+       only in reset and while a configuration packet waits.
+     - intake
+   * - R7
+     - The grant made in the last decode cycle overwrote the issue register
+       when that decode stalled on a write claim, and a source was lost.
+     - medium
+     - Write claims are decided one clock ahead and registered, and no grant
+       is made in a decode cycle that stalls.
+     - writes
+   * - R8
+     - A packet that disabled a thread took effect while earlier instructions
+       of that thread were queued. They were frozen and ran later with the
+       wrong enables.
+     - medium
+     - The packet waits in the link register until every earlier instruction
+       of its thread has been granted. Instructions that arrive for a disabled
+       thread are discarded and their credit returned.
+     - intake
+   * - R9
+     - The receiver depth and pipe latency that the full rate needs were not
+       stated. With 4 operand credits the rate is 50%, and eight writeback
+       slots limit the rate once the pipe takes more than about 9 clocks.
+     - medium
+     - The operand link starts with 12 credits, of which 8 are needed. The
+       full rate is stated for writebacks within 8 clocks of the last beat.
+     - credits, workload
+   * - R10
+     - At GATHER_BYTES = 16 the pipeline sends the second source in cycle 8.
+     - medium
+     - 32 is planned. A smaller value also needs the first crossbar pass taken
+       straight off the thread multiplexer.
+     - synthesis count, latency
+   * - R11
+     - A 64-byte source (SIMD16 dword, SIMD8 qword) had no beat sequence, and
+       op_source could not tell its beats apart.
+     - medium
+     - Two beats from two windows, marked by op_half. The latency limit counts
+       beats.
+     - regions
+   * - R12
+     - The scoreboard compare was undercounted. Comparing 7 heads with 4
+       ranges each against 12 entries every clock costs about 13,000 cells,
+       and the control strip would be too dense for the one-cycle grant.
+     - medium
+     - Hazard bits are kept per queue entry, set at enqueue and at each new
+       scoreboard entry. Only the destination issued in the clock before is
+       compared directly. The control strip is 26 um wide.
+     - synthesis count, placement run
+   * - R13
+     - Region densities rose above 30% once the halos were taken out, and the
+       room for hold buffers was where they are least needed.
+     - medium
+     - The writeback buffer and scheduler moved into the gap of column C, hold
+       room is at the access logic of column C, densities are set per region,
+       and hold buffers are counted apart from the cell estimate.
+     - placement run
+   * - R14
+     - The M9 strap pitch was not stated. At 100 um the static drop exceeds
+       3%.
+     - medium
+     - M9 straps at a pitch of 40 um or less.
+     - sign-off ir
+   * - R15
+     - A destination narrower than a dword cannot be written with dword
+       enables.
+     - low
+     - Destinations cover whole dwords. This is a rule of the instruction,
+       kept by the testbench's generator.
+     - random
+   * - R16
+     - "Oldest" and its relation to priority were undefined, and an age matrix
+       over the heads alone loses the arrival order of later heads.
+     - low
+     - An age matrix over the fourteen queue entries. The highest priority
+       level wins, and the oldest within it.
+     - intake
+   * - R17
+     - Source ranges taken as the whole window stalled on the neighbouring
+       register.
+     - low
+     - Source ranges are the registers that the region touches.
+     - regions
+   * - S1
+     - A two-source head needs 2 operand credits while 1 is free. Younger
+       one-beat heads of other threads are granted on each returned credit, so
+       the free count never reaches 2 and the older head waits for as long as
+       they keep coming. An ALU head that needs two writeback slots starves
+       the same way.
+     - high
+     - The arbiter selects among enabled, hazard-free heads with any needed
+       send slot, by priority level and then age. It checks credits and
+       writeback slots for the selected head only and grants nothing until
+       they suffice.
+     - credits
+   * - S2
+     - A response register split over two beats (dword enables 0x0F, then
+       0xF0) counted twice, so the send slot was freed with half its registers
+       unwritten and a reader went ahead. A return with every channel off that
+       was never sent left its slot busy, and after four such sends the thread
+       could send no more.
+     - high
+     - The message unit returns exactly one beat per response register, with
+       all enables clear when every channel is off. The slot counts the
+       registers still to return.
+     - sends
+   * - S3
+     - A SIMD16 dword move from r20 with a scalar region (vstride 0, width 1,
+       hstride 0) to r20 and r21 reads r20 in both halves. A pipe that wrote
+       r20 as soon as half 0 arrived overwrote it while half 1 waited in a
+       stalled decode, and half 1 gathered the new value.
+     - high
+     - The pipe and the message unit present no writeback or return of an
+       instruction before the edge after its op_last beat is sampled.
+     - writes
+   * - S4
+     - A send slot of thread 2 retires at edge E as its last register is
+       written. An instruction of thread 2 that reads that register enters the
+       queue at the same edge with its hazard bit set from the slot as it
+       stood before. No later retirement clears the bit, so the thread waits
+       for good.
+     - high
+     - A queue entry written in the clock in which a scoreboard entry of its
+       thread retires does not get that entry's bit.
+     - sends
+   * - S5
+     - A packet that disables a busy thread is accepted at edge E and waits in
+       the link register. in_ready comes from a register and is still high up
+       to edge E + 1, so the word accepted there has no storage and is lost.
+     - medium
+     - A second link register holds that word. The two link registers are
+       emptied in arrival order.
+     - intake

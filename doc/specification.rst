@@ -1,0 +1,656 @@
+Carronade-TA specification
+==========================
+
+Carronade-TA is the thread arbiter and register-region operand gatherer of a
+GPU execution unit. It holds the register files of seven hardware threads,
+each with 128 registers of 256 bits, in fourteen fakeram7_64x256 macros.
+Decoded instructions arrive on the west edge into a two-entry queue per
+thread. The block grants the oldest ready thread, reads the source regions of
+its head instruction from that thread's macros, gathers them through a byte
+crossbar and sends one source of 32 bytes per clock to the execution pipe on
+the east edge. ALU writebacks and message returns arrive on the east edge and
+are written into the same macros. Instructions of one thread are granted in
+order.
+
+The block is one flat partition, ``carronade_ta``, built in ASAP7 with
+OpenROAD-flow-scripts for 800 MHz, with about 51,500 cells. You will find the
+ports, the intake word, the region rules and the behaviour at the pins edge by
+edge in the Carronade-TA interface, which this specification does not repeat.
+
+The kit has only a typical view of fakeram7_64x256, and the flow uses it at
+every corner. Every figure below that rests on that view is marked as an
+estimate.
+
+Names
+-----
+
+=======================  ======================================================
+Item                     Name
+=======================  ======================================================
+top module, sign-off     ``carronade_ta``
+clock port               ``clk``
+SDC clocks               ``core_clk`` (1.25 ns, mode ``func``) and ``scan_clk``
+                         (10 ns, mode ``shift``), both on ``clk``
+modes                    ``func`` (scan_en held at 0), ``shift`` (scan_en held
+                         at 1)
+reset                    ``rst_n``, active low, synchronised inside
+port prefixes            ``in_`` intake, ``op_`` operand out, ``wb_`` ALU
+                         writeback, ``mr_`` message return, ``scan_`` test
+sizing parameter         ``GATHER_BYTES``, bytes gathered per clock, 32 (16 to
+                         32 allowed)
+wrappers                 ``sram_64x256``, ``clock_gate``, ``reset_sync``
+bench figures            ``gather_rate_pct``, ``issue_latency_cycles``
+=======================  ======================================================
+
+Units
+-----
+
+==============  ===============================================================
+Unit            Contents
+==============  ===============================================================
+intake          link register and second link register, configuration decode
+                (thread enables, 2-bit priority level per thread), two-entry
+                queue per thread, intake credits
+scoreboard      four send slots per thread (start, length, registers still to
+                return), eight ALU entries common to all threads (thread,
+                start, length, registers still to write), hazard bits for
+                every queue entry
+arbiter         age matrix over the fourteen queue entries, priority levels,
+                send-slot, credit and writeback-slot checks, one-cycle grant
+issue           issue register, source sequencer (one beat per clock), region
+                decoder giving the window registers and GATHER_BYTES byte
+                selects
+register file   fourteen ``sram_64x256`` bank wrappers, access select and
+                read-modify-write merge per macro, even and odd thread
+                multiplexers
+write           writeback buffer (8 entries), message-return register (2
+                entries), write scheduler
+gather          window register (64 bytes), byte crossbar (GATHER_BYTES
+                outputs from 64 inputs)
+output          operand register at the east pins, operand credit counter
+==============  ===============================================================
+
+``sram_64x256`` wraps fakeram7_64x256, ``clock_gate`` wraps ICGx1 with its SE
+pin on scan_en, and ``reset_sync`` holds the reset synchroniser.
+
+Pipeline
+--------
+
+Cycle 1 is the clock in which an instruction is at the head of its queue, has
+no hazard, finds enough credits and slots, and meets no bank conflict. The
+Carronade-TA interface, section "Latency", ties cycle 1 to the intake
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Cycle
+     - Arbiter and issue
+     - Register file
+     - Gather and output
+   * - 1
+     - grant, destination enters the scoreboard at the same edge
+     -
+     -
+   * - 2
+     - decode source 0
+     - address and enables to the macros that the window touches
+     -
+   * - 3
+     - decode source 1
+     - read source 0, thread multiplexer, window register
+     -
+   * - 4
+     -
+     - read source 1
+     - crossbar, operand register (source 0)
+   * - 5
+     -
+     -
+     - source 0 on ``op_*``, crossbar for source 1
+   * - 6
+     -
+     -
+     - source 1 on ``op_*``
+
+The next grant is made in the last decode cycle of the previous instruction,
+so one beat can leave every clock and a two-source instruction is granted
+every two clocks. Each further beat of an instruction adds one cycle. A source
+of 32 bytes or less is one beat. A 64-byte source (SIMD16 dword or SIMD8
+qword) is two beats from two windows, marked by op_half. An instruction
+without a source sends one beat that carries its fields.
+
+The write scheduler decides its macro claims one clock ahead and registers
+them. A decode that will lose its macro to a write is therefore known at the
+start of its cycle. The decode then waits and no grant is made in that clock.
+Stalls happen only in a decode cycle, before any macro is addressed. Every
+later stage moves each clock, because the grant has already reserved the
+operand credits for all beats of the instruction. The beats of one
+instruction can have idle clocks between them, but beats of different
+instructions never interleave.
+
+These figures hold at GATHER_BYTES = 32. At 16 a 32-byte source needs two
+crossbar passes and the second source would leave in cycle 8, so a value below
+32 also needs the first crossbar pass taken straight off the thread
+multiplexer. The first synthesis count sets GATHER_BYTES.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The gather rate (``gather_rate_pct``) is the number of beats delivered per
+clock, in percent, from the first to the last beat of a stream of two-source
+SIMD8 instructions from all seven threads. It must be 100 when no write
+reaches a thread while that thread is read and every writeback is sampled 1
+to 8 edges after the op_last beat of its instruction.
+
+A write to a thread's macro in a clock in which that thread reads it delays
+the read by one clock (two for a partial write). In the seven-thread rotation
+a thread reads its macros in two clocks out of fourteen, and its next read
+comes fourteen clocks after its last. With the write timing given under
+"Writes", a full write sampled 8 edges after op_last and a partial write
+sampled 7 or 8 edges after it land on those two clocks. Such writebacks are
+outside the workload, which writes no thread while it is read.
+
+Arbitration
+-----------
+
+A head is eligible when its thread is enabled, the head has no hazard and, for
+a send with response, one of its thread's four send slots is free. Among the
+eligible heads the arbiter selects the one of the highest priority level and,
+within that level, the oldest. Age is the order of arrival on the link. It is
+kept by an age matrix over all fourteen queue entries, because a matrix over
+the heads alone loses the order of entries that become heads later.
+
+Only then does the arbiter check the operand credits not yet reserved against
+the beats of the selected head and, for an ALU instruction, one free
+writeback slot per destination register. If they do not suffice, nothing is
+granted in that clock. To avoid starving a head that needs two credits or two
+slots, no younger head that needs fewer is granted in its place.
+
+The grant, including the check against the destination issued in the clock
+before, completes in one clock.
+
+Hazards
+-------
+
+An instruction waits while any of its source ranges or its destination range
+overlaps, in its own thread, a send slot with registers still to return or an
+ALU entry with registers still to write. A source range is the set of
+registers that the region touches, not the whole window. Every register
+therefore has at most one outstanding writer, and no register is read while a
+write to it is pending.
+
+The heads are not compared against the scoreboard each clock, which would cost
+about 13,000 cells. Each queue entry instead holds one hazard bit for each
+send slot of its thread and each ALU entry. The bits are set when the entry is
+written into the queue, from the live scoreboard entries of its thread, and
+when a new scoreboard entry is made for its thread. They are cleared as the
+scoreboard entries retire. The bits that a grant sets are in place one clock
+after it, so in that clock the head of the same thread is compared directly
+against the destination just issued.
+
+Two same-clock cases need care:
+
+- A queue entry written in the clock in which a scoreboard entry of its thread
+  retires does not get that entry's bit, because no later retirement would
+  clear it.
+- A queue entry written in the clock in which a scoreboard entry of its thread
+  is made does get that entry's bit.
+
+Register file
+-------------
+
+Each thread has an even macro for its even registers and an odd macro for its
+odd registers. Register r sits at address r / 2 (rounded down) of its macro. A
+window is registers w and w + 1, which are always in different macros, so one
+read of each gives the 64-byte window. Only the macros that the region touches
+are read. Register 127 is followed by register 0.
+
+Each macro makes at most one access per clock. There are two write buses of
+256 bits with their dword enables and addresses. One is fed by the writeback
+buffer and one by the message-return register. Both run from the gap of
+column C to every macro, each macro chooses between them, and each bus
+carries at most one write per clock. The write scheduler claims macros and
+buses in this order:
+
+1. the write half of a partial write
+2. ALU writeback
+3. message return
+4. operand read
+
+Writes
+~~~~~~
+
+A write with all eight dword enables set is a full write. Any other write is a
+partial write, which reads the register in one clock and writes it in the
+next. The merge is done in the macro's own access logic, from that macro's
+rd_out and the bus data under the dword enables. A partial write therefore
+holds only its own macro for two clocks and its bus for the second, and never
+uses a thread multiplexer. Writes are made in whole dwords, so a destination
+must cover whole dwords.
+
+A writeback sampled at edge S is claimed in the next clock and reaches its
+macro at edge S + 2 when nothing earlier in the claim order holds the macro or
+bus. A partial write reads at S + 2 and writes at S + 3. A message return
+follows the same timing from its own register.
+
+ALU writebacks
+~~~~~~~~~~~~~~
+
+ALU writeback has no ready. The pipe returns exactly one writeback for each
+destination register, with all dword enables clear when every channel is off.
+Such a writeback writes nothing and only frees its slot. A grant of an ALU
+instruction takes one writeback slot per destination register, and a slot is
+freed at the edge at which its write reaches the macro. There are eight slots
+and eight buffer entries, so no writeback can be lost. Because every ALU entry
+holds at least one slot, the eight ALU entries never run out before the slots.
+
+Message returns
+~~~~~~~~~~~~~~~
+
+A send with response takes one send slot of its thread at the grant. The slot
+number goes out on op_inst and comes back on mr_tag. The message unit returns
+exactly one beat for each response register, with all dword enables clear when
+every channel is off. The slot counts the registers still to return and is
+freed when its last register has been written. A send without response takes
+no slot. Message return is held off by mr_ready, which comes from a register
+and is low while the two-entry message-return register cannot take another
+beat.
+
+The pipe and the message unit present no writeback or return of an
+instruction before the edge after the one at which its op_last beat is
+sampled. Otherwise an early write of the instruction's own destination could
+overwrite a source register that a later beat of the same instruction still
+has to read.
+
+Intake and configuration
+------------------------
+
+The dispatcher sends an instruction for a thread only while it holds an intake
+credit for that thread. Each thread starts with two credits, one per queue
+entry, and in_credit returns a credit when an entry is freed. A waiting thread
+therefore never blocks the link for the others. in_ready is low only during
+the port reset and while a configuration packet waits.
+
+Configuration packets set the thread enables and the priority levels. They are
+applied at the intake and never enter a queue. A packet takes effect in the
+clock after it is accepted, except a packet that disables a thread with
+instructions still queued. That packet waits in the link register until every
+earlier instruction of the thread has been granted, and is then applied whole,
+so it takes effect in stream order. A disabled thread takes no part in
+arbitration and keeps its queued instructions. An instruction that arrives for
+a disabled thread is discarded at the intake and its credit returned.
+
+Because in_ready comes from a register, it falls one clock after the packet
+that must wait has been accepted. The word accepted in that clock is held in
+the second link register. The two link registers are emptied in arrival order.
+
+Reset
+-----
+
+There is one clock domain and one reset. ``rst_n`` is the execution unit's
+reset. It also resets the dispatcher, the execution pipe and the message unit,
+which drop their outstanding beats, writebacks and returns. rst_n must be held
+low for at least 16 clocks.
+
+Every flip-flop has a synchronous reset or none, because the kit's scan
+flip-flops have no asynchronous reset. ``reset_sync`` passes rst_n through four
+flip-flops and gives two resets:
+
+==========  ======================  ===========================================
+Reset       Asserted while          Clears
+==========  ======================  ===========================================
+port reset  stage 2, 3 or 4 is low  in_ready, mr_ready, op_valid and the other
+                                    output registers, the credit counters
+core reset  stage 3 is low          every other control register
+==========  ======================  ===========================================
+
+The port reset is therefore asserted one clock before the core reset and
+released one clock after it, so no port accepts a transfer while the logic
+behind it is in reset. You will find the edges at which each port falls,
+ignores its inputs and recovers in the Carronade-TA interface, section
+"Reset".
+
+Only control state is reset, with one exception. The operand register at the
+pins is cleared with op_valid and loaded with zero whenever no beat leaves,
+because the interface holds every ``op_*`` output at zero while op_valid is
+low.
+
+==========================================  ===================================
+State                                       After reset
+==========================================  ===================================
+link registers                              empty
+queues                                      empty, hazard bits and age matrix
+                                            clear
+thread enables and priority levels          every thread enabled at level 0
+send slots, ALU entries, writeback slots    free
+issue register and source sequencer         idle
+write claims                                none
+writeback buffer, message-return register   empty
+operand credits                             12, none reserved
+in_credit and every op_* output             low
+in_ready, mr_ready                          low, high again four edges after
+                                            rst_n is sampled high
+window register, data of the buffers        not reset
+register files                              kept, except a register whose
+                                            write was in flight, which is
+                                            undefined
+==========================================  ===================================
+
+Reset length
+~~~~~~~~~~~~
+
+Let F be the first edge at which rst_n is sampled low and N the number of
+edges for which it stays low. The port reset then covers edges F + 2 to
+F + N + 3 and the core reset edges F + 3 to F + N + 2. One clock of core reset
+would clear the block itself, so the length is set by the traffic around it.
+The last beat that can leave before the port reset is sampled at F + 1, and
+its writebacks are sampled at most 8 edges later, by F + 9. The ports ignore
+them only if the port reset lasts until then, which needs N of at least 6.
+The minimum of 16 keeps ten more clocks for the dispatcher, the pipe and the
+message unit, which take the same rst_n through their own synchronisers and
+flush their pipelines.
+
+Floorplan
+---------
+
+The outline is 191 um wide and 286 um high, a 3:2 rectangle with its long edge
+east (see "Area and outline" below). Columns of macros run north to south and
+follow the data flow from west to east. fakeram7_64x256 has its pins on its
+west edge in R0, with read data low, write data in the middle and address and
+clock high. A column in MY therefore faces east and one in R0 faces west.
+
+==========  ===============  ==================================================
+x (um)      Region           Contents
+==========  ===============  ==================================================
+0 to 26     control strip    intake registers and queues, scoreboard, arbiter,
+                             issue, region decoder
+26 to 59    column A, MY     even macros of threads 0 to 4, pins east
+59 to 83    channel AB       access logic of columns A and B, both write
+                             buses, partial even and odd read OR trees
+83 to 117   column B, R0     odd macros of threads 0 to 4, pins west, each
+                             facing its even partner
+119 to 152  column C, MY     both macros of threads 5 and 6, pins east, back
+                             to back with column B, two above and two below a
+                             gap of about 87 um at mid height
+152 to 191  east region      access logic of column C and its hold buffers,
+                             final thread OR, window register, crossbar,
+                             message-return and port registers
+==========  ===============  ==================================================
+
+The writeback buffer and the write scheduler are placed in the gap of column
+C, on the path of both write buses. Columns A and B each hold five macros,
+about 250 um with 2 um halos, and leave a band of about 36 um at the south for
+repeaters. Column C holds four macros, and its gap is what remains of the
+286 um height after four macros and their halos. The 1,024 wires between
+channel AB and the east region (two read OR trees and two write buses of 256
+bits) cross over columns B and C on M6, with M5 and M7.
+
+============================  ==============
+Region                        Cell density
+============================  ==============
+control strip                 25%
+channel AB                    25%
+east region                   30%
+gap of column C               35%
+============================  ==============
+
+Soft placement blockages keep the mouths of the channels clear. Macro
+positions, halos, blockages and pins are set by scripts that find the objects
+by query, not by fixed lists of instances.
+
+Pins
+~~~~
+
+The west edge carries the intake, clock, reset and scan pins in its middle
+third, with the clock in the middle. The east edge carries the operand, ALU
+writeback and message-return pins in the execution pipe's pin order. They are
+ordered by dword lane from south to north, with the three 256-bit buses
+interleaved bit by bit inside each lane and the control pins in the middle of
+the edge. East pins are placed on M4 and M6. Every input is captured by a
+register next to its pin, and every output leaves a register next to its pin.
+
+Clocking
+--------
+
+There is one clock domain. ``core_clk`` (800 MHz, mode ``func``) and
+``scan_clk`` (100 MHz, mode ``shift``) are both created on the one clock pin
+``clk``. There are no generated, virtual or asynchronous clocks. scan_en is
+held by case analysis, at 0 in ``func`` and at 1 in ``shift``. rst_n is the
+only asynchronous input and enters ``reset_sync`` alone.
+
+The clock enters at the middle of the west edge. One register tree is built,
+wired on M5. The clock pins of the macros are taken off before tree synthesis
+and hung on the register tree afterwards, so that macros and flip-flops are
+balanced. Clock gates are instantiated only through ``clock_gate``, on the
+queue entries, the writeback buffer entries, the window register and the
+operand register. The gate's test enable is scan_en, so every gated clock runs
+during shift.
+
+Macro inputs need 50 ps of hold (estimate). Columns A and B are fed over at
+least 100 um of bus and need little. The inputs of column C come from
+registers a few um away and need two to five hold buffers each, and the access
+logic of column C in the east region leaves room for them.
+
+Scan
+----
+
+Scan replaces the flip-flops with SDFHx1 cells by script after the floorplan
+and stitches eight chains by location after global placement, from scan_in[i]
+to scan_out[i]. The chains invert, because SDFHx1 has only a QN output. The
+scan ports are declared in the RTL, with scan_out tied low until the chains
+are stitched. With about 6,500 flip-flops a chain holds about 810 of them, so
+one load takes about 810 shift clocks, or 8.1 us at 100 MHz.
+
+Power grid and routing
+----------------------
+
+=============  ================================================================
+Layer          Use
+=============  ================================================================
+M1, M2         standard-cell rails
+M1 to M7       signals
+M4, M6         east pins
+M5             clock wiring, macro straps joined to the macros' M4 supply pins
+M5, M6         power straps
+M8, M9         power mesh only, M9 straps at a pitch of 40 um or less, block
+               supply pins on M9
+=============  ================================================================
+
+The static drop must stay within 3% on each rail, with each macro taken at
+3 mW while accessed and all fourteen active, which puts 42 mW in the macros
+alone. The block is flat, so the whole limit applies at this one level. An M9
+pitch of 100 um exceeds the limit, which is why the pitch is bounded.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+============================================================  ==============
+Part                                                          Cells
+============================================================  ==============
+byte crossbar at 32 bytes                                     16,000
+thread multiplexers, write select and merge per macro         11,000
+writeback buffer, message return, scheduler                   5,000
+scoreboard tables, hazard bits and compares                   6,000
+intake queues, credits and configuration                      2,500
+region decoder, arbiter, issue, operand credits               4,000
+window, operand and port registers                            2,000
+synthesis buffering                                           5,000
+total                                                         51,500
+============================================================  ==============
+
+The crossbar is the largest part. Each of its 256 output bits chooses among 64
+input bytes, which takes about 63 two-input multiplexers, or about 16,000 in
+all. At GATHER_BYTES = 16 it halves. The two thread multiplexers choose among
+seven macros for 256 bits each, about 3,600 cells as AND-OR trees, and the
+write select and merge of fourteen macros adds two cells per bit, about
+7,200. The layout adds about 5,000 hold and repair buffers, which the count
+leaves out.
+
+Flip-flops
+~~~~~~~~~~
+
+The wide registers set the flip-flop count. The split by unit is an estimate.
+
+=======================================================  ==============
+Registers                                                Flip-flops
+=======================================================  ==============
+writeback buffer, 8 entries of 275 bits                  2,200
+message-return register, 2 entries of 277 bits           550
+writeback and message-return pin registers               550
+queues, 14 entries of 67 bits, and two link registers    1,130
+window register                                          512
+operand register                                         300
+scoreboard, hazard bits, age matrix                      770
+issue, claims, macro addresses, credits, configuration   490
+total                                                    about 6,500
+=======================================================  ==============
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The standard-cell area after synthesis is about 6,500 um2. About 1,900 um2 of
+it is the 6,500 flip-flops at 0.29 um2 each (DFFHQNx1), and the other 45,000
+cells average 0.10 um2. Scan swaps each flip-flop for an SDFHx1 of 0.36 um2,
+which adds about 470 um2. The 5,000 hold and repair buffers add about 350 um2,
+and about 380 um2 is left for the clock tree and for upsizing during repair.
+The area after scan, clock tree and repair is therefore about 7,700 um2.
+
+Each macro is 33.25 by 46.8 um, or 1,556 um2, so the fourteen take
+21,785 um2. At 54% utilisation the core area is
+
+    (7,700 + 21,785) / 0.54 = 54,600 um2
+
+A 3:2 outline with its long edge east has a height of 1.5 times its width, so
+the width is the square root of 54,600 / 1.5, or 191 um, and the height is
+286 um. The outline is recomputed at RTL freeze from the area of the
+synthesized netlist, with the same additions for scan, clock tree and repair.
+
+At the region densities above, the control strip, channel AB, east region and
+gap hold about 7,900 um2 of cells on their gross areas (7,440, 6,860, 11,150
+and 2,870 um2). The band south of columns A and B takes the repeaters beyond
+that.
+
+Pins and wires
+~~~~~~~~~~~~~~
+
+The east edge carries 858 pins, which are 305 of the operand link, 275 of the
+ALU writeback and 278 of the message return. Of these, 768 are data pins in
+eight lanes of 96. On the 286 um edge the mean pitch is 0.33 um. Alternated
+between M4 and M6, each layer holds a pin every 0.67 um, which is 14 tracks of
+M4 (48 nm pitch) or 10 of M6 (64 nm pitch). The west edge carries 124 pins in
+its middle third of 95 um, at 0.77 um.
+
+The 1,024 wires that cross columns B and C on M6 take about a quarter of the
+4,470 M6 tracks across the 286 um height.
+
+Read path
+~~~~~~~~~
+
+The longest paths are the macro read through the thread multiplexer into the
+window register, about 230 um from column A, and the write buses to column A.
+At the slow corner the read path is budgeted as follows (estimate):
+
+====================================================  ============
+Step                                                  Delay (ps)
+====================================================  ============
+macro clock to rd_out, 218 ps typical, derated 10%    240
+wire, about 230 um                                    230
+thread multiplexer                                    80
+total                                                 550
+period less setup uncertainty, 1,250 - 38             1,212
+left for skew and the window register's setup         662
+====================================================  ============
+
+The registered claim, stall and macro address path in the decode cycle is
+about 810 ps. With the macro's 50 ps setup it leaves about 350 ps (estimate).
+
+Latency
+~~~~~~~
+
+The second beat reaches the port in cycle 6, against the limit of 7. The
+spare cycle is held for the layout, for example for a register on the read
+path if placement shows that it is needed. The figure counts from the head of
+the queue, not from the intake handshake, and assumes that the read path fits
+one clock (estimate).
+
+Writeback slots
+~~~~~~~~~~~~~~~
+
+A writeback slot is held from the grant that takes it to the grant that can
+take it again. With writebacks sampled at most 8 edges after op_last, that
+loop is 16 clocks for a full write:
+
+==================================================  ========  ===========
+Step                                                Clocks    Edge
+==================================================  ========  ===========
+grant, slot taken                                             G
+op_last beat sampled                                5         G + 5
+writeback sampled, at most 8 edges later            8         G + 13
+claimed, then written into the macro, slot freed    2         G + 15
+grant that takes the freed slot                     1         G + 16
+total                                               16
+==================================================  ========  ===========
+
+A two-source instruction with one destination is granted every two clocks,
+so eight grants take place within the loop, and eight slots keep the full
+rate. A writeback sampled later than 8 edges after op_last, or a partial write
+sampled 8 edges after it, lengthens the loop past 16 clocks.
+
+Operand credits
+~~~~~~~~~~~~~~~
+
+The block holds 12 operand credits after reset. A credit sampled on op_credit
+at edge T is counted at T + 1 and can be reserved by a grant at T + 2. With a
+receiver that returns each credit in the clock after it takes the beat, a
+credit is held for 8 clocks:
+
+==================================================  ========  ===========
+Step                                                Clocks    Edge
+==================================================  ========  ===========
+grant, credits reserved for both beats                        G
+second beat sampled                                 5         G + 5
+credit sampled on op_credit                         1         G + 6
+credit counted                                      1         G + 7
+grant that reserves it again                        1         G + 8
+total                                               8
+==================================================  ========  ===========
+
+At one beat per clock, 8 credits are in use at a time, so the receiver must
+hold at least 8 beats for the full rate. The 12 credits leave the receiver 4
+clocks of its own before it returns a credit.
+
+Targets
+-------
+
+=========================  ====================================================
+Target                     Value
+=========================  ====================================================
+setup                      at SS, 0.63 V, 100 C
+hold                       at SS, 0.63 V, 100 C and at FF
+clock uncertainty          setup 38 ps, hold 10 ps
+input and output delay     intake 625 ps, operand out 440 ps, writeback and
+                           message return 500 ps
+issue latency              at most 7 cycles from the head of the queue
+                           (scoreboard clear, no bank conflict) to the second
+                           source at the east port, plus one per further
+                           source
+gather rate                100% on a conflict-free stream, as defined under
+                           "Sustained rate"
+Vt mix                     SLVT at most 35% of cells, LVT unrestricted
+static IR drop             at most 3% per rail, each macro at 3 mW while
+                           accessed, all fourteen active
+layer RC                   on routed nets over 20 um, global-route estimate of
+                           net capacitance and wire delay against extraction,
+                           median error within 5% and 90% of nets within 15%
+stage margins              each stage's setup margin stands in the flow
+                           settings with its reason, and the slack change from
+                           global route to sign-off stays inside it at 99% of
+                           endpoints
+outline                    3:2, long edge east, 54% utilisation at RTL freeze
+layers                     signals on M1 to M7, M8 and M9 power only
+=========================  ====================================================
