@@ -1,0 +1,1139 @@
+// Carronade-TA top-level testbench
+
+module carronade_ta_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import carronade_ta_model_pkg::*;
+  import carronade_ta_tb_pkg::*;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         in_valid;
+  logic         in_ready;
+  logic [95:0]  in_data;
+  logic [6:0]   in_credit;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         op_valid;
+  logic [255:0] op_data;
+  logic [2:0]   op_thread;
+  logic [1:0]   op_source;
+  logic         op_half;
+  logic         op_last;
+  logic [39:0]  op_inst;
+  logic         op_credit;
+  logic         wb_valid;
+  logic [2:0]   wb_thread;
+  logic [6:0]   wb_reg;
+  logic [7:0]   wb_dword_en;
+  logic [255:0] wb_data;
+  logic         mr_valid;
+  logic         mr_ready;
+  logic [2:0]   mr_thread;
+  logic [6:0]   mr_reg;
+  logic [1:0]   mr_tag;
+  logic [7:0]   mr_dword_en;
+  logic [255:0] mr_data;
+
+  carronade_ta dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_credit   (in_credit),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .op_valid    (op_valid),
+    .op_data     (op_data),
+    .op_thread   (op_thread),
+    .op_source   (op_source),
+    .op_half     (op_half),
+    .op_last     (op_last),
+    .op_inst     (op_inst),
+    .op_credit   (op_credit),
+    .wb_valid    (wb_valid),
+    .wb_thread   (wb_thread),
+    .wb_reg      (wb_reg),
+    .wb_dword_en (wb_dword_en),
+    .wb_data     (wb_data),
+    .mr_valid    (mr_valid),
+    .mr_ready    (mr_ready),
+    .mr_thread   (mr_thread),
+    .mr_reg      (mr_reg),
+    .mr_tag      (mr_tag),
+    .mr_dword_en (mr_dword_en),
+    .mr_data     (mr_data)
+  );
+
+  ta_dispatcher dispatcher (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
+    .in_ready_pin  (in_ready),
+    .in_credit_pin (in_credit)
+  );
+
+  ta_pipe pipe (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .op_valid_pin  (op_valid),
+    .op_thread_pin (op_thread),
+    .op_last_pin   (op_last),
+    .op_inst_pin   (op_inst),
+    .op_credit     (op_credit),
+    .wb_valid      (wb_valid),
+    .wb_thread     (wb_thread),
+    .wb_reg        (wb_reg),
+    .wb_dword_en   (wb_dword_en),
+    .wb_data       (wb_data)
+  );
+
+  ta_message_unit message_unit (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .op_valid_pin  (op_valid),
+    .op_thread_pin (op_thread),
+    .op_last_pin   (op_last),
+    .op_inst_pin   (op_inst),
+    .mr_valid      (mr_valid),
+    .mr_ready_pin  (mr_ready),
+    .mr_thread     (mr_thread),
+    .mr_reg        (mr_reg),
+    .mr_tag        (mr_tag),
+    .mr_dword_en   (mr_dword_en),
+    .mr_data       (mr_data)
+  );
+
+  ta_checker monitor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
+    .in_ready_pin  (in_ready),
+    .in_credit_pin (in_credit),
+    .op_valid_pin  (op_valid),
+    .op_data_pin   (op_data),
+    .op_thread_pin (op_thread),
+    .op_source_pin (op_source),
+    .op_half_pin   (op_half),
+    .op_last_pin   (op_last),
+    .op_inst_pin   (op_inst),
+    .op_credit     (op_credit),
+    .wb_valid      (wb_valid),
+    .wb_thread     (wb_thread),
+    .wb_reg        (wb_reg),
+    .wb_dword_en   (wb_dword_en),
+    .wb_data       (wb_data),
+    .mr_valid      (mr_valid),
+    .mr_ready_pin  (mr_ready),
+    .mr_thread     (mr_thread),
+    .mr_reg        (mr_reg),
+    .mr_tag        (mr_tag),
+    .mr_dword_en   (mr_dword_en),
+    .mr_data       (mr_data)
+  );
+
+  // Run limit, well above the longest test
+  localparam longint EDGE_LIMIT = 400000;
+
+  real                  period_ns = 1.25;
+  string                test_name = "workload";
+  int                   seed = 1;
+  bench_random          random;
+  instruction_generator generator;
+
+  // Clock from the period the run is given
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    if (monitor.edge_count > EDGE_LIMIT) monitor.fail("watchdog: run limit reached");
+
+  // Helpers
+  function automatic void note(string text);
+    if (!monitor.failed) $display("[edge %0d] %s", monitor.edge_count, text);
+  endfunction
+
+  task automatic tick(int clocks = 1);
+    repeat (clocks) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic push(instruction_t instruction);
+    dispatcher.push_instruction(instruction);
+  endtask
+
+  task automatic push_config(bit set_enable, logic [6:0] enable, bit set_priority, logic [13:0] levels);
+    dispatcher.push(config_word(set_enable, enable, set_priority, levels));
+  endtask
+
+  function automatic bit all_idle();
+    return monitor.quiet() && dispatcher.empty() && pipe.pending.size() == 0 && message_unit.idle()
+           && (pipe.credit_mode == pipe.CREDIT_HOLD || monitor.operand_credits == OPERAND_CREDITS);
+  endfunction
+
+  task automatic wait_idle(string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!all_idle()) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        monitor.fail($sformatf("%s did not drain in %0d clocks: %s", what, limit, monitor.outstanding()));
+    end
+    tick(2);
+  endtask
+
+  task automatic wait_accepted(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!dispatcher.empty()) begin
+      tick();
+      waited++;
+      if (waited > limit) monitor.fail("dispatcher words not accepted");
+    end
+  endtask
+
+  task automatic wait_beats(longint count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (monitor.beats < count) begin
+      tick();
+      waited++;
+      if (waited > limit) monitor.fail($sformatf("beat count %0d not reached", count));
+    end
+  endtask
+
+  task automatic wait_held_writeback(int thread, int register_index);
+    int waited;
+    waited = 0;
+    while (!pipe.waiting(thread, register_index)) begin
+      tick();
+      waited++;
+      if (waited > 2000) monitor.fail($sformatf("thread %0d r%0d writer never issued", thread, register_index));
+    end
+  endtask
+
+  task automatic wait_held_response(int thread, int register_index);
+    int waited;
+    waited = 0;
+    while (!message_unit.waiting(thread, register_index)) begin
+      tick();
+      waited++;
+      if (waited > 2000) monitor.fail($sformatf("thread %0d r%0d send never issued", thread, register_index));
+    end
+  endtask
+
+  // Pipe and message unit settings for ordinary traffic
+  task automatic plain_settings();
+    pipe.credit_mode = pipe.CREDIT_NEXT;
+    pipe.delay_min = 1;
+    pipe.delay_max = 6;
+    pipe.partial_percent = 0;
+    pipe.partial_delay_max = 3;
+    pipe.off_percent = 0;
+    message_unit.delay_min = 1;
+    message_unit.delay_max = 10;
+    message_unit.partial_percent = 0;
+    message_unit.off_percent = 0;
+    message_unit.random_order = 1;
+    dispatcher.idle_percent = 0;
+  endtask
+
+  // Fill registers low to high (low may be negative) of every thread
+  task automatic preload(int low, int high);
+    int saved_partial;
+    int saved_off;
+    saved_partial = pipe.partial_percent;
+    saved_off = pipe.off_percent;
+    pipe.partial_percent = 0;
+    pipe.off_percent = 0;
+    for (int register_index = low; register_index <= high; register_index += 2)
+      for (int t = 0; t < THREADS; t++)
+        push(generator.writer(t, (register_index + REGISTERS) % REGISTERS, register_index + 1 <= high ? 2 : 1));
+    wait_idle("preload");
+    pipe.partial_percent = saved_partial;
+    pipe.off_percent = saved_off;
+    note($sformatf("preload: r%0d to r%0d of every thread written", (low + REGISTERS) % REGISTERS,
+                   (high + REGISTERS) % REGISTERS));
+  endtask
+
+  // Read registers back through contiguous dword sources
+  task automatic read_back(int thread, int register_index, int count);
+    for (int i = 0; i < count; i += 2) begin
+      region_t first;
+      region_t second;
+      first = generator.contiguous((register_index + i) % REGISTERS, 1'b0, 2'd2);
+      second = generator.contiguous((register_index + i + 1) % REGISTERS, 1'b0, 2'd2);
+      push(generator.reader(thread, 1'b0, first, second, i + 1 < count ? 2 : 1));
+    end
+  endtask
+
+  // Hazard-free ALU stream over the given threads, destinations in r64 to r127
+  task automatic ordered_stream(int count, int first_thread, int last_thread, int phase = 0);
+    int threads;
+    threads = last_thread - first_thread + 1;
+    for (int k = 0; k < count; k++) begin
+      int thread;
+      thread = first_thread + k % threads;
+      push(generator.simd8_pair(thread, 0, 31, 64 + (phase + k / threads) % 64, 1));
+    end
+  endtask
+
+  // Drain, with a line every 200 instructions
+  task automatic report_progress(string phase, int limit = 40000);
+    longint next_report;
+    int waited;
+    next_report = monitor.issued + 200;
+    waited = 0;
+    while (!all_idle()) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        monitor.fail($sformatf("%s did not drain in %0d clocks: %s", phase, limit, monitor.outstanding()));
+      if (monitor.issued >= next_report) begin
+        note($sformatf("%s: %0d instructions issued, %0d beats, %0d writebacks, %0d returns", phase,
+                       monitor.issued, monitor.beats, monitor.writebacks, monitor.returns));
+        next_report += 200;
+      end
+    end
+    tick(2);
+  endtask
+
+  // Sustained two-source SIMD8 stream from all seven threads
+  task automatic test_workload();
+    real rate;
+    plain_settings();
+    preload(0, 31);
+
+    // Writebacks are kept within 6 edges of the last beat. At 7 or 8 a
+    // writeback can land in the two clocks in which its thread's next
+    // instruction, fourteen clocks later in the seven-thread rotation, reads
+    // its macros, and the workload excludes a write to a thread while it is read.
+    pipe.delay_min = 1;
+    pipe.delay_max = 6;
+
+    // Partial writebacks come early so that they land while other threads are read
+    pipe.partial_percent = 25;
+    pipe.partial_delay_max = 3;
+
+    note("workload: 1400 two-source SIMD8 instructions from seven threads");
+    // the stream's time window, for a power analysis of the steady traffic alone
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    monitor.mark_ordered = 1;
+    monitor.start_measure();
+    ordered_stream(1400, 0, 6);
+    report_progress("workload");
+    monitor.measure = 0;
+    monitor.mark_ordered = 0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    rate = monitor.measured_rate();
+    note($sformatf("workload: %0d beats from edge %0d to %0d", monitor.measured_beats,
+                   monitor.measured_first, monitor.measured_last));
+    $display("FIGURE gather_rate_pct %0.1f", rate);
+    if (rate < 100.0) monitor.fail($sformatf("gather rate %0.1f%% below 100%%", rate));
+  endtask
+
+  // One instruction at a time on an idle unit
+  task automatic test_latency();
+    plain_settings();
+    preload(0, 15);
+    monitor.check_latency = 1;
+    for (int k = 0; k < 48; k++) begin
+      instruction_t instruction;
+      int thread;
+      thread = k % THREADS;
+      case (k % 8)
+        0: instruction = generator.simd8_pair(thread, 0, 15, 100, 1);
+        1: begin
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 2);
+          instruction.src0 = generator.contiguous(2, 1'b0, 2'd2);
+          instruction.src1 = generator.contiguous(3, 1'b0, 2'd2);
+        end
+        2: begin
+          // SIMD16 dword: two 64-byte sources, four beats
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 2);
+          instruction.exec_size = 1'b1;
+          instruction.src0 = generator.region(1'b1, 2'd2, 0, 15);
+          instruction.src1 = generator.region(1'b1, 2'd2, 0, 15);
+        end
+        3: begin
+          // SIMD8 qword then dword, three beats
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 1);
+          instruction.src0 = generator.region(1'b0, 2'd3, 0, 15);
+        end
+        4: begin
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 1);
+          instruction.src1 = generator.region(1'b0, 2'd3, 0, 15);
+        end
+        5: begin
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 0);
+          instruction.exec_size = 1'b1;
+          instruction.src0 = generator.region(1'b1, 2'd1, 0, 15);
+          instruction.src1 = generator.region(1'b1, 2'd0, 0, 15);
+        end
+        6: begin
+          // one 64-byte source, two beats
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 1);
+          instruction.src_count = 2'd1;
+          instruction.exec_size = 1'b1;
+          instruction.src0 = generator.region(1'b1, 2'd2, 0, 15);
+          instruction.src1 = '0;
+        end
+        default: begin
+          instruction = generator.simd8_pair(thread, 0, 15, 100, 1);
+          instruction.src0 = generator.region(1'b0, 2'd0, 0, 15);
+          instruction.src1 = generator.region(1'b0, 2'd1, 0, 15);
+        end
+      endcase
+      push(instruction);
+      wait_idle("latency instruction", 500);
+      tick(4);
+      note($sformatf("latency: thread %0d, %0d beats, second beat at cycle %0d", thread,
+                     instruction_beats(instruction), monitor.last_latency));
+    end
+    monitor.check_latency = 0;
+    $display("FIGURE issue_latency_cycles %0d", monitor.worst_latency);
+    if (monitor.latency_violation != "") monitor.fail(monitor.latency_violation);
+  endtask
+
+  // Random traffic of every class with packets, partial writes and stalls
+  task automatic test_random();
+    int disabled_thread;
+    int enable_after;
+    plain_settings();
+    preload(-4, 31);
+    pipe.delay_max = 12;
+    pipe.partial_percent = 30;
+    pipe.partial_delay_max = 12;
+    pipe.off_percent = 10;
+    message_unit.delay_max = 40;
+    message_unit.partial_percent = 30;
+    message_unit.off_percent = 10;
+    dispatcher.idle_percent = 15;
+    disabled_thread = -1;
+    enable_after = 0;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: pipe.credit_mode = pipe.CREDIT_NEXT;
+        1: begin
+          pipe.credit_mode = pipe.CREDIT_RANDOM;
+          pipe.credit_percent = 35;
+        end
+        2: begin
+          pipe.credit_mode = pipe.CREDIT_INTERVAL;
+          pipe.credit_interval = 3;
+        end
+        default: begin
+          // long pipe latency, so the writeback slots fill
+          pipe.credit_mode = pipe.CREDIT_NEXT;
+          pipe.delay_min = 8;
+          pipe.delay_max = 30;
+          pipe.partial_delay_max = 30;
+        end
+      endcase
+      note($sformatf("random: phase %0d, credit mode %s, writebacks %0d to %0d edges after the last beat",
+                     phase, pipe.credit_mode.name(), pipe.delay_min, pipe.delay_max));
+      for (int k = 0; k < 500; k++) begin
+        int pick;
+        pick = random.range(0, 99);
+        if (pick < 2) begin
+          logic [13:0] levels;
+          levels = 14'(random.range(0, 16383));
+          push_config(0, '0, 1, levels);
+        end else if (pick < 4 && disabled_thread < 0) begin
+          disabled_thread = random.range(0, THREADS - 1);
+          enable_after = random.range(3, 30);
+          push_config(1, ~(7'd1 << disabled_thread), random.chance(30), 14'(random.range(0, 16383)));
+        end else begin
+          push(generator.mixed(random.range(0, THREADS - 1), -4, 31));
+        end
+        enable_after--;
+        if (disabled_thread >= 0 && enable_after <= 0) begin
+          push_config(1, 7'h7f, 0, '0);
+          disabled_thread = -1;
+        end
+        if (random.chance(5)) dispatcher.push_idle(random.range(1, 20));
+      end
+      if (disabled_thread >= 0) begin
+        push_config(1, 7'h7f, 0, '0);
+        disabled_thread = -1;
+      end
+      report_progress("random");
+      note($sformatf("random: phase %0d drained, %0d issued, %0d discarded", phase, monitor.issued,
+                     monitor.discarded));
+    end
+    push_config(1, 7'h7f, 1, '0);
+    wait_idle("random end");
+  endtask
+
+  // Partial writes, write bus claims and requests meeting on one macro
+  task automatic test_writes();
+    real rate;
+    plain_settings();
+    preload(0, 63);
+
+    // Stream threads 0 to 3 while threads 4 to 6 take partial writebacks
+    note("writes: partial writebacks to threads that are not being read");
+    monitor.mark_ordered = 1;
+    monitor.start_measure();
+    for (int k = 0; k < 240; k++) begin
+      push(generator.simd8_pair(k % 4, 0, 31, 64 + (k / 4) % 64, 1));
+      if (k % 4 == 3) begin
+        int thread;
+        int register_index;
+        thread = 4 + (k / 4) % 3;
+        register_index = 40 + (k / 12) % 20;
+        pipe.shape_writeback(thread, register_index, (k % 8 == 3) ? 8'h0f : 8'h3c);
+        push(generator.writer(thread, register_index, 1));
+      end
+    end
+    report_progress("writes");
+    monitor.measure = 0;
+    monitor.mark_ordered = 0;
+    rate = monitor.measured_rate();
+    note($sformatf("writes: stream rate %0.1f%% with partial writebacks to other threads", rate));
+    for (int t = 4; t < THREADS; t++) read_back(t, 40, 20);
+    wait_idle("partial read back");
+
+    // Follow a partial writeback with a full one on the next clocks
+    note("writes: partial writeback followed by a full writeback on the next clocks");
+    for (int variant = 0; variant < 6; variant++) begin
+      int first_thread;
+      int second_thread;
+      int second_register;
+      int gap;
+      first_thread = 1;
+      second_thread = (variant < 3) ? 2 : 1;
+      second_register = (variant < 3) ? 52 : 53;
+      gap = variant % 3 + 1;
+      pipe.hold_writeback(first_thread, 50, 8'h0f);
+      pipe.hold_writeback(second_thread, second_register, 8'hff);
+      push(generator.writer(first_thread, 50, 1));
+      push(generator.writer(second_thread, second_register, 1));
+      wait_held_writeback(first_thread, 50);
+      wait_held_writeback(second_thread, second_register);
+      pipe.release_writeback(first_thread, 50);
+      tick(gap);
+      pipe.release_writeback(second_thread, second_register);
+      tick(1);
+      read_back(first_thread, 50, 1);
+      read_back(second_thread, second_register, 1);
+      wait_idle("partial then full writeback");
+    end
+
+    // Claim the odd macro for a write while source 1 is decoded
+    note("writes: write claim on the odd macro during a second-source decode");
+    for (int offset = 0; offset < 14; offset++) begin
+      instruction_t first;
+      instruction_t other;
+      pipe.hold_writeback(0, 21, (offset % 2) ? 8'h33 : 8'hff);
+      push(generator.writer(0, 21, 1));
+      wait_held_writeback(0, 21);
+      first = generator.simd8_pair(0, 0, 15, 100, 0);
+      first.op_class = CLASS_SEND;
+      first.src0 = generator.contiguous(10, 1'b0, 2'd2);
+      first.src1 = generator.contiguous(13, 1'b0, 2'd2);
+      other = generator.simd8_pair(3, 0, 31, 100, 0);
+      other.op_class = CLASS_SEND;
+      push(first);
+      push(other);
+      push(generator.simd8_pair(5, 0, 31, 101, 1));
+      tick(offset);
+      pipe.release_writeback(0, 21);
+      wait_idle("odd macro claim");
+    end
+    read_back(0, 21, 1);
+    wait_idle("odd macro read back");
+
+    // Meet a writeback, a message return and a read on one macro
+    note("writes: writeback, message return and read meeting on one macro");
+    for (int step = 0; step < 40; step++) begin
+      instruction_t reading;
+      int variant;
+      int delay;
+      variant = step % 4;
+      delay = step / 4;
+      pipe.hold_writeback(2, 31, (variant & 1) ? 8'hf0 : 8'hff);
+      message_unit.hold_response(2, 33, (variant & 2) ? 8'h0f : 8'hff);
+      push(generator.writer(2, 31, 1));
+      push(generator.request(2, 33, 1));
+      wait_held_writeback(2, 31);
+      wait_held_response(2, 33);
+      reading = generator.reader(2, 1'b0, generator.contiguous(35, 1'b0, 2'd2),
+                                 generator.contiguous(37, 1'b0, 2'd2), 2);
+      push(reading);
+      push(generator.simd8_pair(5, 0, 31, 102, 1));
+      tick(delay);
+      pipe.release_writeback(2, 31);
+      message_unit.release_response(2, 33);
+      wait_idle("writeback, return and read");
+      read_back(2, 31, 3);
+      wait_idle("meeting read back");
+    end
+  endtask
+
+  // Send slots, returns in any order and retirement timing
+  task automatic test_sends();
+    int held;
+    plain_settings();
+    preload(0, 31);
+
+    // Hold the returns of five sends, then read the fifth response
+    note("sends: five sends from thread 2 with all returns held");
+    for (int r = 40; r < 60; r++) message_unit.hold_response(2, r, (r % 5 == 0) ? 8'h00 : 8'hff);
+    for (int s = 0; s < 5; s++) push(generator.request(2, 40 + 4 * s, 4));
+    read_back(2, 56, 4);
+    tick(80);
+    held = message_unit.pending.size();
+    if (held != 16) monitor.fail($sformatf("%0d returns pending with four send slots, 16 expected", held));
+    note("sends: four sends issued, the fifth waits for a slot");
+    for (int r = 43; r >= 40; r--) begin
+      message_unit.release_response(2, r);
+      tick(random.range(1, 4));
+    end
+    tick(60);
+    held = message_unit.pending.size();
+    if (held != 16) monitor.fail($sformatf("%0d returns pending after a slot was freed, 16 expected", held));
+    for (int r = 44; r < 60; r++) begin
+      message_unit.release_response(2, 44 + (r * 7) % 16);
+      tick(random.range(0, 3));
+    end
+    wait_idle("five sends");
+    note("sends: fifth response read back");
+
+    // Return in random order with all-clear beats
+    note("sends: returns in random order with all-clear beats");
+    message_unit.off_percent = 20;
+    message_unit.partial_percent = 30;
+    message_unit.delay_max = 30;
+    for (int k = 0; k < 240; k++) begin
+      int thread;
+      thread = random.range(0, THREADS - 1);
+      if (random.chance(50)) push(generator.request(thread, random.range(0, 28), random.range(1, 4)));
+      else push(generator.mixed(thread, 0, 31, 60, 10));
+    end
+    report_progress("sends");
+    message_unit.off_percent = 0;
+    message_unit.partial_percent = 0;
+    message_unit.delay_max = 10;
+
+    // Enter readers around the retirement of their producer
+    note("sends: readers arriving around the retirement of a send slot or ALU entry");
+    for (int offset = -4; offset <= 8; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0) begin
+          message_unit.hold_response(3, 60, 8'hff);
+          message_unit.hold_response(3, 61, 8'hff);
+          push(generator.request(3, 60, 2));
+          wait_held_response(3, 61);
+          wait_held_response(3, 60);
+        end else begin
+          pipe.hold_writeback(3, 60, 8'hff);
+          pipe.hold_writeback(3, 61, 8'h0f);
+          push(generator.writer(3, 60, 2));
+          wait_held_writeback(3, 61);
+          wait_held_writeback(3, 60);
+        end
+        if (offset < 0) begin
+          read_back(3, 61, 1);
+          tick(-offset);
+        end
+        if (kind == 0) begin
+          message_unit.release_response(3, 60);
+          message_unit.release_response(3, 61);
+        end else begin
+          pipe.release_writeback(3, 60);
+          tick(1);
+          pipe.release_writeback(3, 61);
+        end
+        if (offset >= 0) begin
+          tick(offset);
+          read_back(3, 61, 1);
+        end
+        wait_idle("reader around retirement", 2000);
+      end
+    end
+  endtask
+
+  // Arbitration order with credits held at zero, so every head is queued first
+  task automatic arbitration_round(logic [13:0] levels, int round);
+    int threads [$];
+    push_config(0, '0, 1, levels);
+    pipe.credit_mode = pipe.CREDIT_HOLD;
+    for (int k = 0; k < 6; k++) push(generator.simd8_pair(0, 0, 31, 64, 0));
+    wait_beats(monitor.beats + 12);
+    wait_idle("arbitration fill");
+    monitor.collect = 1;
+
+    // two instructions per thread in random order, with gaps between arrivals
+    for (int t = 0; t < THREADS; t++) begin
+      threads.push_back(t);
+      threads.push_back(t);
+    end
+    threads.shuffle();
+    foreach (threads[k]) begin
+      instruction_t instruction;
+      instruction = generator.simd8_pair(threads[k], 0, 31, 70 + k, (k % 3 == 0) ? 0 : 1);
+      if (k % 3 == 0) instruction.op_class = CLASS_SEND;
+      push(instruction);
+      dispatcher.push_idle(random.range(0, 4));
+    end
+    wait_accepted();
+    tick(6);
+    monitor.arm_grant_order();
+    note($sformatf("intake: arbitration round %0d, %0d instructions queued, levels %h", round,
+                   monitor.expected_order.size(), levels));
+    pipe.credit_mode = pipe.CREDIT_NEXT;
+    wait_idle("arbitration round");
+    if (monitor.expected_order.size() != 0) monitor.fail("arbitration: expected grants missing");
+  endtask
+
+  // Blocked threads, enables, waiting packets, arbitration and starvation
+  task automatic test_intake();
+    int serial;
+    longint discarded;
+    longint issued;
+    int started;
+    plain_settings();
+    preload(0, 31);
+
+    // Block thread 1 behind a held send while the others go on
+    note("intake: thread 1 blocked behind a held send");
+    for (int r = 40; r < 44; r++) message_unit.hold_response(1, r, 8'hff);
+    push(generator.request(1, 40, 4));
+    read_back(1, 40, 2);
+    push(generator.simd8_pair(1, 0, 31, 64, 1));
+    push(generator.simd8_pair(1, 0, 31, 65, 1));
+    wait_held_response(1, 43);
+    issued = monitor.issued;
+    started = monitor.started[1];
+    for (int k = 0; k < 300; k++) begin
+      if (k % 25 == 0) push(generator.simd8_pair(1, 0, 31, 66 + k / 25, 1));
+      push(generator.simd8_pair((k % 6 == 0) ? 0 : k % 6 + 1, 0, 31, 80 + k % 40, 1));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (monitor.issued < issued + 280) begin
+        tick();
+        waited++;
+        if (waited > 3000) monitor.fail("intake: other threads stalled behind a waiting thread");
+      end
+    end
+    if (monitor.started[1] != started)
+      monitor.fail($sformatf("intake: thread 1 issued %0d instructions while its send was held",
+                             monitor.started[1] - started));
+    note($sformatf("intake: %0d instructions of other threads issued while thread 1 waited",
+                   monitor.issued - issued));
+    for (int r = 40; r < 44; r++) message_unit.release_response(1, r);
+    wait_idle("blocked thread");
+
+    // Disable thread 2 between instructions and enable it again
+    note("intake: disable and re-enable of thread 2");
+    discarded = monitor.discarded;
+    begin
+      instruction_t dropped;
+      instruction_t kept;
+      push(generator.simd8_pair(2, 0, 31, 64, 1));
+      push(generator.simd8_pair(2, 0, 31, 65, 1));
+      push_config(1, 7'h7b, 0, '0);
+      dropped = generator.simd8_pair(2, 0, 31, 66, 1);
+      kept = generator.simd8_pair(2, 0, 31, 66, 1);
+      dropped.opcode = kept.opcode ^ 8'h5a;
+      push(dropped);
+      push(generator.simd8_pair(3, 0, 31, 64, 1));
+      push_config(1, 7'h7f, 0, '0);
+      push(kept);
+      push(generator.simd8_pair(2, 0, 31, 67, 1));
+    end
+    wait_idle("disable and re-enable");
+    if (monitor.discarded != discarded + 1)
+      monitor.fail($sformatf("intake: %0d instructions discarded, 1 expected", monitor.discarded - discarded));
+
+    // Make a disable packet wait, with another word in the next clock
+    for (int variant = 0; variant < 3; variant++) begin
+      longint packet_edge;
+      case (variant)
+        0: note("intake: disable packet waiting, next word for thread 3");
+        1: note("intake: disable packet waiting, next word for thread 2");
+        default: note("intake: disable packet waiting, next word a packet that enables thread 2");
+      endcase
+      pipe.credit_mode = pipe.CREDIT_HOLD;
+      for (int k = 0; k < 6; k++) push(generator.simd8_pair(0, 0, 31, 64 + k, 0));
+      wait_beats(monitor.beats + 12);
+      wait_idle("credit fill");
+      monitor.mark_ordered = 1;
+      push(generator.simd8_pair(2, 0, 31, 70, 1));
+      wait_accepted();
+      tick(4);
+      discarded = monitor.discarded;
+      serial = monitor.next_serial;
+      push_config(1, 7'h7b, 0, '0);
+      case (variant)
+        0: push(generator.simd8_pair(3, 0, 31, 71, 1));
+        1: push(generator.simd8_pair(2, 0, 31, 71, 1));
+        default: push_config(1, 7'h7f, 0, '0);
+      endcase
+      wait_accepted();
+      packet_edge = monitor.accept_edges[serial];
+      if (!monitor.accept_edges.exists(serial + 1) || monitor.accept_edges[serial + 1] != packet_edge + 1)
+        monitor.fail("intake: word after the disable packet not accepted in the next clock");
+      for (int k = 0; k < 24; k++) begin
+        if (monitor.edge_count >= packet_edge + 1 && in_ready)
+          monitor.fail("intake: in_ready high while the disable packet waits");
+        tick();
+      end
+      pipe.credit_mode = pipe.CREDIT_NEXT;
+      wait_idle("waiting packet");
+      monitor.mark_ordered = 0;
+      if (variant == 2) begin
+        push(generator.simd8_pair(2, 0, 31, 72, 1));
+        wait_idle("thread 2 enabled again");
+      end
+      if (monitor.discarded != discarded + (variant == 1))
+        monitor.fail("intake: word after the waiting packet handled out of stream order");
+      push_config(1, 7'h7f, 0, '0);
+      wait_idle("re-enable");
+    end
+
+    // Check priority levels and age with staggered arrivals
+    arbitration_round(14'h0000, 0);
+    arbitration_round(14'(random.range(0, 16383)), 1);
+    arbitration_round(14'b00_01_10_11_00_01_10, 2);
+    arbitration_round(14'(random.range(0, 16383)), 3);
+    push_config(0, '0, 1, '0);
+    wait_idle("priority reset");
+
+    // Give thread 0 multi-beat heads while credits are scarce
+    note("intake: thread 0 with multi-beat heads among one-beat threads, scarce credits");
+    pipe.credit_mode = pipe.CREDIT_INTERVAL;
+    pipe.credit_interval = 2;
+    monitor.mark_ordered = 1;
+    started = monitor.started[0];
+    for (int k = 0; k < 420; k++) begin
+      instruction_t instruction;
+      int thread;
+      thread = k % THREADS;
+      if (thread == 0) begin
+        instruction = generator.simd8_pair(0, 0, 31, 64 + (k / 7) % 64, 1);
+        if ((k / 7) % 2) begin
+          instruction.exec_size = 1'b1;
+          instruction.src0 = generator.region(1'b1, 2'd2, 0, 31);
+          instruction.src1 = generator.region(1'b1, 2'd2, 0, 31);
+        end
+      end else begin
+        instruction = generator.simd8_pair(thread, 0, 31, 64 + (k / 7) % 64, 1);
+        instruction.src_count = 2'd1;
+        instruction.src1 = '0;
+      end
+      push(instruction);
+    end
+    report_progress("starvation");
+    monitor.mark_ordered = 0;
+    note($sformatf("intake: thread 0 issued %0d instructions in the scarce-credit stream",
+                   monitor.started[0] - started));
+  endtask
+
+  // Credit cap, a starved receiver and writebacks at the 8-edge bound
+  task automatic test_credits();
+    longint beats;
+    real rate;
+    plain_settings();
+    preload(0, 31);
+
+    // returns beyond 12 are ignored, so exactly 12 beats go out while credits are held
+    note("credits: extra credit returns on a full count, then credits held");
+    pipe.extra = 6;
+    tick(10);
+    pipe.credit_mode = pipe.CREDIT_HOLD;
+    beats = monitor.beats;
+    for (int k = 0; k < 10; k++) push(generator.simd8_pair(k % THREADS, 0, 31, 64 + k, 0));
+    tick(150);
+    if (monitor.beats != beats + 12)
+      monitor.fail($sformatf("credits: %0d beats sent on 12 credits", monitor.beats - beats));
+    if (monitor.operand_credits != 0) monitor.fail("credits: count model out of step");
+    pipe.credit_mode = pipe.CREDIT_NEXT;
+    wait_idle("credit hold");
+
+    // Starve the block of operand credits
+    note("credits: receiver returning one credit every four clocks");
+    pipe.credit_mode = pipe.CREDIT_INTERVAL;
+    pipe.credit_interval = 4;
+    pipe.delay_max = 10;
+    pipe.partial_percent = 20;
+    message_unit.delay_max = 20;
+    for (int k = 0; k < 200; k++) push(generator.mixed(random.range(0, THREADS - 1), 0, 31));
+    report_progress("credits");
+    note("credits: receiver returning credits at random");
+    pipe.credit_mode = pipe.CREDIT_RANDOM;
+    pipe.credit_percent = 15;
+    for (int k = 0; k < 200; k++) push(generator.mixed(random.range(0, THREADS - 1), 0, 31));
+    report_progress("credits");
+
+    // writebacks at the bound
+    note("credits: stream with every writeback 8 edges after its last beat");
+    pipe.credit_mode = pipe.CREDIT_NEXT;
+    pipe.delay_min = 8;
+    pipe.delay_max = 8;
+    pipe.partial_percent = 20;
+    pipe.partial_delay_max = 8;
+    monitor.mark_ordered = 1;
+    monitor.start_measure();
+    ordered_stream(420, 0, 6, 7);
+    report_progress("bound");
+    monitor.measure = 0;
+    monitor.mark_ordered = 0;
+    rate = monitor.measured_rate();
+    note($sformatf("credits: rate %0.1f%% with writebacks at 8 edges", rate));
+  endtask
+
+  // Reset in traffic, at the minimum length and from random points
+  task automatic reset_in_traffic(int clocks, string what, bit hold_credits = 0);
+    longint fall;
+    longint rise;
+    int waited;
+
+    // keep every port busy first
+    waited = 0;
+    while (!(monitor.current != null && pipe.pending.size() > 0 && !message_unit.idle()
+             && dispatcher.presenting) && waited < 600) begin
+      tick();
+      waited++;
+    end
+    note($sformatf("reset: %s, %0d clocks, after %0d issued", what, clocks, monitor.issued));
+
+    // offer writebacks from F+2, all of which must be ignored
+    rst_n = 1'b0;
+    fall = monitor.edge_count + 1;
+    tick(2);
+    for (int k = 0; k < clocks - 2; k++) begin
+      pipe.inject_junk(6, 96 + k % 16, random.wide());
+      tick();
+    end
+
+    // receiver keeps every credit, so the block runs on its own 12
+    if (hold_credits) begin
+      dispatcher.flush();
+      for (int k = 0; k < 10; k++) push(generator.reader(k % THREADS, 1'b0, generator.region(1'b0, 2'd2, 0, 31),
+                                                         generator.region(1'b0, 2'd2, 0, 31), 2));
+      pipe.credit_mode = pipe.CREDIT_HOLD;
+    end
+
+    // offer a word, writebacks, returns and credits from the first clock after release
+    rst_n = 1'b1;
+    rise = monitor.edge_count + 1;
+    pipe.extra = 3;
+    if (dispatcher.stream.size() == 0) push(generator.simd8_pair(4, 0, 31, 64, 1));
+    for (int k = 0; k < 5; k++) begin
+      if (k < 4) pipe.inject_junk(6, 96 + (k + 5) % 16, random.wide());
+      message_unit.inject_junk(5, 100, 2'd0, random.wide());
+      tick();
+    end
+    tick(2);
+    if (monitor.reset_fall_edge != fall || monitor.reset_rise_edge != rise)
+      monitor.fail("reset: edges out of step");
+    if (monitor.first_accept_edge != rise + 5)
+      monitor.fail($sformatf("reset: first word accepted at R+%0d, R+5 expected", monitor.first_accept_edge - rise));
+  endtask
+
+  task automatic test_reset();
+    plain_settings();
+    preload(0, 31);
+
+    // registers that the ignored writebacks aim at
+    for (int r = 96; r < 112; r += 2) push(generator.writer(6, r, 2));
+    wait_idle("reset targets");
+
+    pipe.delay_max = 14;
+    pipe.partial_percent = 30;
+    message_unit.delay_max = 30;
+    message_unit.partial_percent = 20;
+    for (int round = 0; round < 7; round++) begin
+      int clocks;
+
+      // thread 3 disabled and levels changed, both undone by the reset
+      if (round == 2) begin
+        push_config(1, 7'h77, 1, 14'(random.range(1, 16383)));
+        wait_accepted();
+      end
+
+      for (int k = 0; k < 160; k++) push(generator.mixed(random.range(0, THREADS - 1), 0, 31, 35, 10));
+      tick(random.range(20, 300));
+      clocks = (round == 0) ? 16 : random.range(16, 40);
+      case (round)
+        0: reset_in_traffic(clocks, "minimum length in mid-traffic");
+        1: reset_in_traffic(clocks, "credits held after release", 1);
+        2: reset_in_traffic(clocks, "thread 3 disabled before reset");
+        default: reset_in_traffic(clocks, "random point");
+      endcase
+
+      // exactly 12 beats go out on the credits that reset restores
+      if (round == 1) begin
+        longint beats;
+        tick(100);
+        beats = monitor.beats - monitor.beats_at_reset;
+        if (beats != 12) monitor.fail($sformatf("reset: %0d beats on the 12 credits of reset", beats));
+        pipe.credit_mode = pipe.CREDIT_NEXT;
+      end
+
+      // a disabled thread is enabled again by reset
+      if (round == 2) begin
+        for (int k = 0; k < 4; k++) push(generator.simd8_pair(3, 0, 31, 64 + k, 1));
+        wait_idle("thread 3 after reset");
+      end
+      tick(random.range(0, 100));
+    end
+    report_progress("reset");
+    dispatcher.flush();
+    wait_idle("reset traffic");
+
+    // registers survive reset and the ignored writebacks changed nothing
+    read_back(6, 96, 16);
+    wait_idle("reset read back");
+    note($sformatf("reset: %0d resets, registers read back", monitor.resets));
+  endtask
+
+  // Element types, strides, widths, 64-byte sources and wrap
+  task automatic test_regions();
+    int count;
+    int serial;
+    plain_settings();
+    preload(-16, 47);
+
+    note("regions: sweep of types, widths and strides");
+    count = 0;
+    for (int exec_size = 0; exec_size < 2; exec_size++)
+      for (int element_type = 0; element_type < (exec_size ? 3 : 4); element_type++)
+        for (int width = 0; width <= (exec_size ? 4 : 3); width++)
+          for (int hstride = 0; hstride < 4; hstride++)
+            for (int vstride = 0; vstride < 7; vstride++) begin
+              region_t region;
+              bit found;
+              found = 0;
+              for (int attempt = 0; attempt < 24 && !found; attempt++) begin
+                int origin;
+                origin = random.range(-16, 44);
+                region = '0;
+                region.origin = 7'((origin + REGISTERS) % REGISTERS);
+                region.element_type = 2'(element_type);
+                region.width = 3'(width);
+                region.hstride = 2'(hstride);
+                region.vstride = 3'(vstride);
+                region.subreg = (attempt < 12) ? 5'(random.range(0, 31)) : 5'(0);
+                if (source_legal(region, 1'(exec_size))
+                    && origin + source_range_length(region, 1'(exec_size)) - 1 <= 47)
+                  found = 1;
+              end
+              if (found) begin
+                region_t second;
+                second = generator.region(1'(exec_size), generator.random_type(1'(exec_size)), -16, 47, 30);
+                push(generator.reader(random.range(0, THREADS - 1), 1'(exec_size), region, second,
+                                      random.range(1, 2)));
+                count++;
+              end
+            end
+    report_progress("regions");
+    note($sformatf("regions: %0d legal combinations read", count));
+
+    note("regions: random regions with unaligned origins");
+    for (int k = 0; k < 400; k++) begin
+      logic exec_size;
+      exec_size = random.range(0, 1);
+      push(generator.reader(random.range(0, THREADS - 1), exec_size,
+                            generator.region(exec_size, generator.random_type(exec_size), -16, 47, 20),
+                            generator.region(exec_size, generator.random_type(exec_size), -16, 47, 20),
+                            random.range(1, 2)));
+    end
+    report_progress("regions");
+
+    // regions that wrap from r127 to r0
+    note("regions: sources wrapping from r127 to r0");
+    for (int t = 0; t < THREADS; t++) begin
+      region_t region;
+      push(generator.reader(t, 1'b0, generator.contiguous(127, 1'b0, 2'd3),
+                            generator.contiguous(127, 1'b0, 2'd2), 2));
+      push(generator.reader(t, 1'b1, generator.contiguous(127, 1'b1, 2'd2),
+                            generator.contiguous(126, 1'b1, 2'd1), 2));
+      region = generator.contiguous(127, 1'b0, 2'd2);
+      region.subreg = 5'd16;
+      push(generator.reader(t, 1'b0, region, region, 1));
+    end
+    wait_idle("wrap");
+
+    // Read r10 alone while r11 has a write pending, which must not wait
+    note("regions: source in r10 only while r11 has a write pending");
+    pipe.hold_writeback(4, 11, 8'hff);
+    push(generator.writer(4, 11, 1));
+    wait_held_writeback(4, 11);
+    serial = monitor.next_serial;
+    push(generator.reader(4, 1'b0, generator.contiguous(10, 1'b0, 2'd2), '0, 1));
+    tick(30);
+    if (!monitor.by_serial.exists(serial) || monitor.by_serial[serial].first_edge < 0)
+      monitor.fail("regions: reader of r10 waited for the write pending on r11");
+    note($sformatf("regions: r10 reader issued %0d clocks after intake",
+                   monitor.by_serial[serial].first_edge - monitor.accept_edges[serial]));
+    begin
+      region_t straddle;
+      straddle = generator.contiguous(10, 1'b0, 2'd2);
+      straddle.subreg = 5'd16;
+      serial = monitor.next_serial;
+      push(generator.reader(4, 1'b0, straddle, '0, 1));
+      tick(30);
+      if (monitor.by_serial.exists(serial) && monitor.by_serial[serial].first_edge >= 0)
+        monitor.fail("regions: reader of r10 and r11 did not wait for the write to r11");
+    end
+    pipe.release_writeback(4, 11);
+    wait_idle("r11 hazard");
+  endtask
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    generator = new(random);
+    dispatcher.random = random;
+    pipe.random = random;
+    message_unit.random = random;
+
+    // reset from the first clock
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
+    tick(20);
+    rst_n = 1'b1;
+    tick(6);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "random":   test_random();
+      "writes":   test_writes();
+      "sends":    test_sends();
+      "intake":   test_intake();
+      "credits":  test_credits();
+      "reset":    test_reset();
+      "regions":  test_regions();
+      default:    monitor.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of test");
+    note($sformatf("done: %0d instructions issued, %0d discarded, %0d beats, %0d writebacks, %0d returns",
+                   monitor.issued, monitor.discarded, monitor.beats, monitor.writebacks, monitor.returns));
+    note($sformatf("done: %0d operand bytes compared with the model", monitor.compared_bytes));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
