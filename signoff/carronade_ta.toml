@@ -1,0 +1,43 @@
+# Carronade-TA sign-off configuration
+include = "signoff/carronade_ta.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/carronade_ta/results/asap7/carronade_ta/base/1_2_yosys.v"
+odb = "build/carronade_ta/results/asap7/carronade_ta/base/6_final.odb"
+gds = "build/carronade_ta/results/asap7/carronade_ta/base/6_final.gds"
+
+# Functional mode, scan_en held low
+[[mode]]
+name = "func"
+sdc = ["constraints/carronade_ta_func.sdc"]
+
+# Scan shift, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/carronade_ta_shift.sdc"]
+
+# The kit ships an empty stub of this macro
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Reset pin into reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and reaches only the first stage of reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the same reset synchroniser serves scan shift, which has no reset bypass"
+
+# Scan chains stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
