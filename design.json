@@ -3,6 +3,7 @@
   "files": [
     "rtl/carronade_ta_pkg.sv",
     "rtl/arbiter.sv",
+    "rtl/bus_scheduler.sv",
     "rtl/byte_select.sv",
     "rtl/carronade_ta.sv",
     "rtl/clock_gate.sv",
@@ -51,7 +52,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1"
+      "+test=latency +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=writes +seed=1",
+      "+test=sends +seed=1",
+      "+test=intake +seed=1",
+      "+test=credits +seed=1",
+      "+test=reset +seed=1",
+      "+test=regions +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
