@@ -63,7 +63,7 @@ module arbiter
     end
   end
 
-  // Eligible heads; a send with response needs a free slot of its thread
+  // Find the eligible heads
   always_comb begin
     for (int t = 0; t < 7; t++) begin
       eligible[t] = head_valid[t] && !head_hazard[t]

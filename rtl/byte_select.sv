@@ -24,8 +24,8 @@ module byte_select
   assign beat_bytes = two_beats ? 6'd32 : ((simd16 ? 6'd16 : 6'd8) << region.size);
   assign first_channel = half ? ((region.size == 2'd2) ? 5'd8 : 5'd4) : 5'd0;
 
-  // Origin of the window counted from the region origin register
-  // Only the parity of the window step matters modulo 64
+  // Count window bytes from the origin register, where only the parity of
+  // the window step matters modulo 64
   assign base = 6'(region.subreg) - {step, 5'd0};
 
   for (genvar j = 0; j < GATHER_BYTES; j++) begin : g_byte

@@ -123,6 +123,14 @@ module carronade_ta
   logic [1:0][255:0]    mr_entry_data;
   logic [1:0][4:0]      mr_entry_tag;
   logic [1:0]           mr_valid_next;
+  logic [7:0]           wb_push_slot;
+  logic [13:0]          wb_push_target;
+  logic                 wb_push_partial;
+  logic                 wb_push_taken;
+  logic [1:0]           mr_push_slot;
+  logic [13:0]          mr_push_target;
+  logic                 mr_push_partial;
+  logic                 mr_push_taken;
 
   logic [7:0]           wb_release;
   logic [7:0]           wb_start_read;
@@ -151,6 +159,8 @@ module carronade_ta
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // Assertions also wait for rst_n, because the state before the first
+  // reset is random
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -162,6 +172,7 @@ module carronade_ta
   intake u_intake (
     .clk           (clk),
     .scan_en       (scan_en),
+    .rst_n         (rst_n),
     .port_reset    (port_reset),
     .core_reset    (core_reset),
     .in_valid      (in_valid),
@@ -180,6 +191,7 @@ module carronade_ta
 
   scoreboard u_scoreboard (
     .clk                (clk),
+    .rst_n              (rst_n),
     .core_reset         (core_reset),
     .enqueue            (enqueue),
     .enqueue_entry      (enqueue_entry),
@@ -315,6 +327,7 @@ module carronade_ta
   ) u_operand (
     .clk         (clk),
     .scan_en     (scan_en),
+    .rst_n       (rst_n),
     .port_reset  (port_reset),
     .beat_valid  (gathered_valid),
     .beat_thread (gathered_thread),
@@ -381,6 +394,7 @@ module carronade_ta
   ) u_wb_buffer (
     .clk            (clk),
     .scan_en        (scan_en),
+    .rst_n          (rst_n),
     .core_reset     (core_reset),
     .push           (wb_push),
     .push_thread    (wb_push_thread),
@@ -388,6 +402,7 @@ module carronade_ta
     .push_dword_en  (wb_push_dword_en),
     .push_data      (wb_push_data),
     .push_tag       (wb_push_entry),
+    .push_taken     (wb_push_taken),
     .release_entry  (wb_release),
     .start_read     (wb_start_read),
     .entry_valid    (wb_entry_valid),
@@ -398,7 +413,10 @@ module carronade_ta
     .entry_dword_en (wb_entry_dword_en),
     .entry_data     (wb_entry_data),
     .entry_tag      (wb_entry_tag),
-    .valid_next     ()
+    .valid_next     (),
+    .push_entry     (wb_push_slot),
+    .push_target    (wb_push_target),
+    .push_partial   (wb_push_partial)
   );
 
   write_buffer #(
@@ -407,6 +425,7 @@ module carronade_ta
   ) u_mr_buffer (
     .clk            (clk),
     .scan_en        (scan_en),
+    .rst_n          (rst_n),
     .core_reset     (core_reset),
     .push           (mr_push),
     .push_thread    (mr_push_thread),
@@ -414,6 +433,7 @@ module carronade_ta
     .push_dword_en  (mr_push_dword_en),
     .push_data      (mr_push_data),
     .push_tag       ({mr_push_thread, mr_push_tag}),
+    .push_taken     (mr_push_taken),
     .release_entry  (mr_release),
     .start_read     (mr_start_read),
     .entry_valid    (mr_entry_valid),
@@ -424,11 +444,15 @@ module carronade_ta
     .entry_dword_en (mr_entry_dword_en),
     .entry_data     (mr_entry_data),
     .entry_tag      (mr_entry_tag),
-    .valid_next     (mr_valid_next)
+    .valid_next     (mr_valid_next),
+    .push_entry     (mr_push_slot),
+    .push_target    (mr_push_target),
+    .push_partial   (mr_push_partial)
   );
 
   write_scheduler u_scheduler (
     .clk                (clk),
+    .rst_n              (rst_n),
     .core_reset         (core_reset),
     .wb_valid           (wb_entry_valid),
     .wb_reading         (wb_entry_reading),
@@ -438,6 +462,14 @@ module carronade_ta
     .wb_dword_en        (wb_entry_dword_en),
     .wb_data            (wb_entry_data),
     .wb_tag             (wb_entry_tag),
+    .wb_push            (wb_push),
+    .wb_push_partial    (wb_push_partial),
+    .wb_push_target     (wb_push_target),
+    .wb_push_addr       (wb_push_reg[6:1]),
+    .wb_push_dword_en   (wb_push_dword_en),
+    .wb_push_data       (wb_push_data),
+    .wb_push_tag        (wb_push_entry),
+    .wb_push_entry      (wb_push_slot),
     .mr_valid           (mr_entry_valid),
     .mr_reading         (mr_entry_reading),
     .mr_partial         (mr_entry_partial),
@@ -446,10 +478,20 @@ module carronade_ta
     .mr_dword_en        (mr_entry_dword_en),
     .mr_data            (mr_entry_data),
     .mr_tag             (mr_entry_tag),
+    .mr_push            (mr_push),
+    .mr_push_partial    (mr_push_partial),
+    .mr_push_target     (mr_push_target),
+    .mr_push_addr       (mr_push_reg[6:1]),
+    .mr_push_dword_en   (mr_push_dword_en),
+    .mr_push_data       (mr_push_data),
+    .mr_push_tag        ({mr_push_thread, mr_push_tag}),
+    .mr_push_entry      (mr_push_slot),
     .wb_release         (wb_release),
     .wb_start_read      (wb_start_read),
+    .wb_push_taken      (wb_push_taken),
     .mr_release         (mr_release),
     .mr_start_read      (mr_start_read),
+    .mr_push_taken      (mr_push_taken),
     .wb_write_target    (wb_write_target),
     .wb_write_addr      (wb_write_addr),
     .wb_write_data      (wb_write_data),

@@ -85,10 +85,24 @@ module gather
     end
   end
 
-  // Byte crossbar
-  always_comb begin
-    for (int j = 0; j < GATHER_BYTES; j++) begin
-      out_data[8*j +: 8] = enable[j] ? window[8*select[j] +: 8] : 8'h00;
+  // Byte crossbar as a decoded select into one AND-OR per output bit
+  for (genvar b = 0; b < 8; b++) begin : g_plane
+    logic [63:0] bits;
+
+    for (genvar k = 0; k < 64; k++) begin : g_byte
+      assign bits[k] = window[8*k + b];
+    end
+  end
+
+  for (genvar j = 0; j < GATHER_BYTES; j++) begin : g_out
+    logic [63:0] take;
+
+    for (genvar k = 0; k < 64; k++) begin : g_take
+      assign take[k] = enable[j] && (select[j] == 6'(k));
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      assign out_data[8*j + b] = |(take & g_plane[b].bits);
     end
   end
 

@@ -5,6 +5,7 @@ module intake
 (
   input  logic                clk,
   input  logic                scan_en,
+  input  logic                rst_n,
   input  logic                port_reset,
   input  logic                core_reset,
   input  logic                in_valid,
@@ -196,7 +197,7 @@ module intake
 
   // A word is never accepted while the spill register is full
   always_ff @(posedge clk) begin
-    if (!port_reset) begin
+    if (rst_n && !port_reset) begin
       assert (!(accept && spill_valid));
     end
   end

@@ -7,6 +7,7 @@ module operand_out
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
+  input  logic                       rst_n,
   input  logic                       port_reset,
   input  logic                       beat_valid,
   input  logic [2:0]                 beat_thread,
@@ -33,8 +34,8 @@ module operand_out
   logic [3:0] held;
   logic       credit_taken;
 
-  // Operand register; it loads zeros after the last beat, since the
-  // fields must read zero while op_valid is low
+  // Load zeros after the last beat, because every field must read zero
+  // while op_valid is low
   assign load = beat_valid && !port_reset;
 
   clock_gate u_operand_gate (
@@ -78,7 +79,7 @@ module operand_out
 
   // A beat always finds its reserved credit
   always_ff @(posedge clk) begin
-    if (!port_reset) begin
+    if (rst_n && !port_reset) begin
       assert (!beat_valid || (held != 4'd0));
       assert (credits <= held);
     end

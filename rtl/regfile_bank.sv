@@ -23,43 +23,39 @@ module regfile_bank (
 
   logic         ce;
   logic         we;
+  logic         read_sel;
   logic [5:0]   addr;
-  logic [255:0] bus_data;
-  logic [7:0]   bus_dword_en;
-  logic         bus_merge;
+  logic [7:0]   take_wb;
+  logic [7:0]   take_mr;
+  logic [7:0]   take_old;
   logic [255:0] wdata;
 
   // Select the access, writes ahead of the operand read
   assign we = wb_write_sel | mr_write_sel;
   assign ce = we | wb_read_sel | mr_read_sel | read_en;
+  assign read_sel = read_en && !(we || wb_read_sel || mr_read_sel);
 
+  assign addr = (wb_write_addr & {6{wb_write_sel}})
+              | (mr_write_addr & {6{mr_write_sel}})
+              | (wb_read_addr & {6{wb_read_sel}})
+              | (mr_read_addr & {6{mr_read_sel}})
+              | (read_addr & {6{read_sel}});
+
+  // Take each dword from its bus, or from the read made in the previous
+  // clock when a partial write leaves it disabled
   always_comb begin
-    if (wb_write_sel) begin
-      addr = wb_write_addr;
-    end else if (mr_write_sel) begin
-      addr = mr_write_addr;
-    end else if (wb_read_sel) begin
-      addr = wb_read_addr;
-    end else if (mr_read_sel) begin
-      addr = mr_read_addr;
-    end else begin
-      addr = read_addr;
+    for (int d = 0; d < 8; d++) begin
+      take_wb[d] = wb_write_sel && (wb_dword_en[d] || !wb_merge);
+      take_mr[d] = mr_write_sel && (mr_dword_en[d] || !mr_merge);
+      take_old[d] = (wb_write_sel && wb_merge && !wb_dword_en[d]) || (mr_write_sel && mr_merge && !mr_dword_en[d]);
     end
   end
 
-  // Pick the write bus
-  assign bus_data = mr_write_sel ? mr_data : wb_data;
-  assign bus_dword_en = mr_write_sel ? mr_dword_en : wb_dword_en;
-  assign bus_merge = mr_write_sel ? mr_merge : wb_merge;
-
-  // Merge disabled dwords from the read made in the previous clock
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      if (bus_merge && !bus_dword_en[d]) begin
-        wdata[32*d +: 32] = rdata[32*d +: 32];
-      end else begin
-        wdata[32*d +: 32] = bus_data[32*d +: 32];
-      end
+      wdata[32*d +: 32] = (wb_data[32*d +: 32] & {32{take_wb[d]}})
+                        | (mr_data[32*d +: 32] & {32{take_mr[d]}})
+                        | (rdata[32*d +: 32] & {32{take_old[d]}});
     end
   end
 

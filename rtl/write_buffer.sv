@@ -6,6 +6,7 @@ module write_buffer #(
 ) (
   input  logic                        clk,
   input  logic                        scan_en,
+  input  logic                        rst_n,
   input  logic                        core_reset,
   input  logic                        push,
   input  logic [2:0]                  push_thread,
@@ -13,6 +14,7 @@ module write_buffer #(
   input  logic [7:0]                  push_dword_en,
   input  logic [255:0]                push_data,
   input  logic [TAG_BITS-1:0]         push_tag,
+  input  logic                        push_taken,
   input  logic [DEPTH-1:0]            release_entry,
   input  logic [DEPTH-1:0]            start_read,
   output logic [DEPTH-1:0]            entry_valid,
@@ -23,23 +25,27 @@ module write_buffer #(
   output logic [DEPTH-1:0][7:0]       entry_dword_en,
   output logic [DEPTH-1:0][255:0]     entry_data,
   output logic [DEPTH-1:0][TAG_BITS-1:0] entry_tag,
-  output logic [DEPTH-1:0]            valid_next
+  output logic [DEPTH-1:0]            valid_next,
+  output logic [DEPTH-1:0]            push_entry,
+  output logic [13:0]                 push_target,
+  output logic                        push_partial
 );
 
   logic [DEPTH-1:0] allocate;
-  logic [13:0]      push_target;
-  logic             push_partial;
 
-  // Allocate the lowest free entry
+  // Offer the lowest free entry, which a write going straight to a bus
+  // leaves free
   always_comb begin
-    allocate = '0;
+    push_entry = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (!entry_valid[i]) begin
-        allocate = '0;
-        allocate[i] = push;
+        push_entry = '0;
+        push_entry[i] = push;
       end
     end
   end
+
+  assign allocate = push_taken ? '0 : push_entry;
 
   assign valid_next = (entry_valid & ~release_entry) | allocate;
 
@@ -64,8 +70,8 @@ module write_buffer #(
 
   // The slot count keeps one entry free for every captured write
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!push || !(&entry_valid));
+    if (rst_n && !core_reset) begin
+      assert (!push || push_taken || !(&entry_valid));
       assert ((release_entry & ~entry_valid) == '0);
     end
   end

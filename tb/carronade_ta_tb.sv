@@ -233,6 +233,29 @@ module carronade_ta_tb;
     end
   endtask
 
+  // Hold the writebacks of five writers and the returns of five sends, so that
+  // exactly the eight writeback slots and the four send slots of thread 2 fill
+  task automatic fill_slots(string what);
+    for (int k = 0; k < 5; k++) begin
+      pipe.hold_writeback(5, 40 + 2 * k, 8'hff);
+      pipe.hold_writeback(5, 41 + 2 * k, 8'hff);
+      push(generator.writer(5, 40 + 2 * k, 2));
+    end
+    for (int k = 0; k < 20; k++) message_unit.hold_response(2, 40 + k, 8'hff);
+    for (int k = 0; k < 5; k++) push(generator.request(2, 40 + 4 * k, 4));
+    tick(100);
+    if (pipe.held_count() != 8)
+      monitor.fail($sformatf("%s: %0d writebacks outstanding on 8 writeback slots", what, pipe.held_count()));
+    if (message_unit.held_count() != 16)
+      monitor.fail($sformatf("%s: %0d returns outstanding on 4 send slots", what, message_unit.held_count()));
+    note($sformatf("%s: eight writeback slots and four send slots in use", what));
+  endtask
+
+  task automatic release_slots();
+    for (int k = 0; k < 10; k++) pipe.release_writeback(5, 40 + k);
+    for (int k = 0; k < 20; k++) message_unit.release_response(2, 40 + k);
+  endtask
+
   // Pipe and message unit settings for ordinary traffic
   task automatic plain_settings();
     pipe.credit_mode = pipe.CREDIT_NEXT;
@@ -240,6 +263,7 @@ module carronade_ta_tb;
     pipe.delay_max = 6;
     pipe.partial_percent = 0;
     pipe.partial_delay_max = 3;
+    pipe.partial_gap = 0;
     pipe.off_percent = 0;
     message_unit.delay_min = 1;
     message_unit.delay_max = 10;
@@ -322,9 +346,13 @@ module carronade_ta_tb;
     pipe.delay_min = 1;
     pipe.delay_max = 6;
 
-    // Partial writebacks come early so that they land while other threads are read
+    // Partial writebacks come early so that they land while other threads are
+    // read. The write half of a partial write holds the writeback bus for a
+    // second clock, so the edge after it is kept free. Otherwise the next
+    // writeback would be pushed a clock later, into its thread's next read.
     pipe.partial_percent = 25;
     pipe.partial_delay_max = 3;
+    pipe.partial_gap = 1;
 
     note("workload: 1400 two-source SIMD8 instructions from seven threads");
     // the stream's time window, for a power analysis of the steady traffic alone
@@ -866,6 +894,11 @@ module carronade_ta_tb;
     pipe.credit_mode = pipe.CREDIT_NEXT;
     wait_idle("credit hold");
 
+    // Fill every writeback slot and the send slots of one thread
+    fill_slots("credits");
+    release_slots();
+    wait_idle("slot fill");
+
     // Starve the block of operand credits
     note("credits: receiver returning one credit every four clocks");
     pipe.credit_mode = pipe.CREDIT_INTERVAL;
@@ -962,6 +995,9 @@ module carronade_ta_tb;
     for (int round = 0; round < 7; round++) begin
       int clocks;
 
+      // every slot busy at the reset, all free again after it
+      if (round == 3) fill_slots("reset");
+
       // thread 3 disabled and levels changed, both undone by the reset
       if (round == 2) begin
         push_config(1, 7'h77, 1, 14'(random.range(1, 16383)));
@@ -975,6 +1011,7 @@ module carronade_ta_tb;
         0: reset_in_traffic(clocks, "minimum length in mid-traffic");
         1: reset_in_traffic(clocks, "credits held after release", 1);
         2: reset_in_traffic(clocks, "thread 3 disabled before reset");
+        3: reset_in_traffic(clocks, "every slot busy");
         default: reset_in_traffic(clocks, "random point");
       endcase
 
@@ -985,6 +1022,16 @@ module carronade_ta_tb;
         beats = monitor.beats - monitor.beats_at_reset;
         if (beats != 12) monitor.fail($sformatf("reset: %0d beats on the 12 credits of reset", beats));
         pipe.credit_mode = pipe.CREDIT_NEXT;
+      end
+
+      // slots left busy at the reset are free
+      if (round == 3) begin
+        dispatcher.flush();
+        release_slots();
+        wait_idle("traffic after reset");
+        fill_slots("after reset");
+        release_slots();
+        wait_idle("slots after reset");
       end
 
       // a disabled thread is enabled again by reset

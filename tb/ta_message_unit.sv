@@ -88,7 +88,15 @@ module ta_message_unit
     return 0;
   endfunction
 
+  function automatic int held_count();
+    int count;
+    count = 0;
+    foreach (pending[i]) count += pending[i].held;
+    return count;
+  endfunction
+
   function automatic void release_response(int thread, int register_index);
+    hold.delete(key(thread, register_index));
     foreach (pending[i])
       if (pending[i].thread == thread && pending[i].register_index == register_index && pending[i].held) begin
         pending[i].held = 0;

@@ -44,6 +44,7 @@ module ta_pipe
     logic [255:0] data;
     longint       due;
     bit           held;
+    bit           guarded;
   } writeback_t;
 
   // Receiver settings
@@ -60,6 +61,7 @@ module ta_pipe
   int partial_percent = 0;
   int partial_delay_max = 3;
   int off_percent = 0;
+  bit partial_gap = 0;
 
   writeback_t  pending [$];
   bit          reserved [longint];
@@ -99,27 +101,40 @@ module ta_pipe
     return 0;
   endfunction
 
-  function automatic longint reserve(longint earliest, longint latest);
-    longint choice;
-    choice = earliest + random.range(0, int'(latest - earliest));
-    for (longint probe = 0; probe <= latest - earliest; probe++) begin
-      longint candidate;
-      candidate = earliest + (choice - earliest + probe) % (latest - earliest + 1);
-      if (!reserved.exists(candidate)) begin
-        reserved[candidate] = 1;
-        return candidate;
-      end
-    end
-    for (longint candidate = latest + 1; ; candidate++) begin
-      if (!reserved.exists(candidate)) begin
-        reserved[candidate] = 1;
-        return candidate;
-      end
-    end
+  function automatic int held_count();
+    int count;
+    count = 0;
+    foreach (pending[i]) count += pending[i].held;
+    return count;
   endfunction
 
-  // Present a held writeback at the next edge that the port has free
+  // Book a port edge in earliest to latest, or the first free one after it.
+  // A guarded booking also keeps the next edge free.
+  function automatic bit edge_free(longint candidate, bit guarded);
+    return !reserved.exists(candidate) && !(guarded && reserved.exists(candidate + 1));
+  endfunction
+
+  function automatic longint reserve(longint earliest, longint latest, bit guarded = 0);
+    longint choice;
+    longint found;
+    choice = earliest + random.range(0, int'(latest - earliest));
+    found = -1;
+    for (longint probe = 0; probe <= latest - earliest && found < 0; probe++) begin
+      longint candidate;
+      candidate = earliest + (choice - earliest + probe) % (latest - earliest + 1);
+      if (edge_free(candidate, guarded)) found = candidate;
+    end
+    for (longint candidate = latest + 1; found < 0; candidate++)
+      if (edge_free(candidate, guarded)) found = candidate;
+    reserved[found] = 1;
+    if (guarded) reserved[found + 1] = 1;
+    return found;
+  endfunction
+
+  // Present a held writeback at the next edge that the port has free, and
+  // hold no later writeback of that register
   function automatic void release_writeback(int thread, int register_index);
+    hold.delete(key(thread, register_index));
     foreach (pending[i]) begin
       if (pending[i].thread == thread && pending[i].register_index == register_index && pending[i].held) begin
         pending[i].held = 0;
@@ -129,7 +144,8 @@ module ta_pipe
   endfunction
 
   function automatic void inject_junk(int thread, int register_index, logic [255:0] data);
-    junk.push_back('{thread: thread, register_index: register_index, enable: 8'hff, data: data, due: 0, held: 0});
+    junk.push_back('{thread: thread, register_index: register_index, enable: 8'hff, data: data, due: 0, held: 0,
+                     guarded: 0});
   endfunction
 
   // Take beats and schedule writebacks
@@ -161,11 +177,14 @@ module ta_pipe
           writeback.held = hold.exists(k);
           if (writeback.held) hold.delete(k);
           writeback.due = 0;
+          writeback.guarded = 0;
           if (!writeback.held) begin
-            if (writeback.enable != 8'hff && writeback.enable != 8'h00)
+            if (writeback.enable != 8'hff && writeback.enable != 8'h00) begin
+              writeback.guarded = partial_gap;
               writeback.due = reserve(edge_count + delay_min,
-                                      edge_count + (partial_delay_max < delay_max ? partial_delay_max : delay_max));
-            else
+                                      edge_count + (partial_delay_max < delay_max ? partial_delay_max : delay_max),
+                                      writeback.guarded);
+            end else
               writeback.due = reserve(edge_count + delay_min, edge_count + delay_max);
           end
           pending.push_back(writeback);
@@ -206,6 +225,7 @@ module ta_pipe
         wb_dword_en = pending[chosen].enable;
         wb_data = pending[chosen].data;
         reserved.delete(pending[chosen].due);
+        if (pending[chosen].guarded) reserved.delete(pending[chosen].due + 1);
         pending.delete(chosen);
       end
     end
