@@ -158,7 +158,7 @@ module carronade_ta_tb;
   always @(posedge clk)
     if (monitor.edge_count > EDGE_LIMIT) monitor.fail("watchdog: run limit reached");
 
-  // Helpers
+  // Common steps
   function automatic void note(string text);
     if (!monitor.failed) $display("[edge %0d] %s", monitor.edge_count, text);
   endfunction
