@@ -122,6 +122,7 @@ else is undefined, and a test generator must not produce it.
 - A source has channels times element size of 8 to 64 bytes, where channels is
   8 (SIMD8) or 16 (SIMD16). A SIMD16 qword source is not allowed.
 - Each beat of a source lies inside its window, as defined below.
+- A source touches at most four registers, as defined below.
 - The width divides the channel count.
 
 Region gather
@@ -144,8 +145,10 @@ must lie in the window.
 
 The registers that a source touches run from reg to the register that holds
 the last byte of its last channel. Because both strides are zero or positive,
-this range is contiguous and at most four registers long. The hazard checks
-below use it.
+this range is contiguous. A legal source keeps it to four registers or fewer,
+so a region such as SIMD16 dword with a vertical stride of 32, whose second
+beat starts four registers above the origin, is not allowed. The hazard checks
+below use this range.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +239,7 @@ that clock is held in a second link register and is processed after the
 waiting packet, so no accepted word is lost and stream order is kept.
 
 An instruction for a thread that holds no credit, an instruction for thread 7,
-or class 3 breaks the protocol. The block drops such a word and returns no
-credit for it.
+or class 3 breaks the protocol, and the block's behaviour is then undefined.
 
 Arbitration and issue
 ---------------------
@@ -287,7 +289,10 @@ to read. The full gather rate is specified while every writeback is sampled 1
 to 8 edges after the op_last beat of its instruction and does not land on the
 two clocks in which its thread's next instruction reads its macros. In a
 seven-thread rotation that read comes fourteen clocks after the thread's last
-one, so a writeback at 7 or 8 edges can meet it and stall that read.
+one, so a writeback at 7 or 8 edges can meet it and stall that read. A partial
+writeback holds the writeback bus for a second clock, so a full writeback
+sampled on the next edge is written one clock later than it would be otherwise
+and can meet its thread's read in the same way.
 
 A writeback slot is taken at the grant for each destination register and freed
 when that register's write reaches its macro. There are eight slots, and the
@@ -380,7 +385,10 @@ before the core reset and released one clock after it, so no port accepts a
 transfer while the logic behind it is in reset.
 
 Taking edge F as the first rising edge at which rst_n is sampled low, and edge
-R as the first at which it is sampled high again:
+R as the first at which it is sampled high again, the table gives the edge at
+which each output register takes its value, so a neighbour samples it one edge
+later. Outputs sampled at F + 1 and F + 2 can still show the state from before
+the reset.
 
 ================================  ==============================================
 Event                             Edge
