@@ -27,7 +27,7 @@ module bus_scheduler #(
   output logic [DEPTH-1:0]               release_entry,
   output logic [DEPTH-1:0]               start_read,
   output logic                           push_taken,
-  output logic [13:0]                    pick_target,
+  output logic [13:0]                    wanted,
   output logic                           retire,
   output logic [TAG_BITS-1:0]            retire_tag,
   output logic [13:0]                    write_target,
@@ -47,23 +47,19 @@ module bus_scheduler #(
   logic [CANDIDATES-1:0]                   valid;
   logic [CANDIDATES-1:0]                   partial;
   logic [CANDIDATES-1:0][13:0]             target;
-  logic [CANDIDATES-1:0][5:0]              addr;
-  logic [CANDIDATES-1:0][7:0]              dword_en;
-  logic [CANDIDATES-1:0][255:0]            data;
   logic [CANDIDATES-1:0][TAG_BITS-1:0]     tag;
   logic [CANDIDATES-1:0]                   candidate;
   logic [CANDIDATES-1:0]                   pick;
   logic [CANDIDATES-1:0]                   source;
+  logic [13:0]                             pick_target;
   logic                                    picked;
+  logic                                    from_buffer;
   logic                                    pick_partial;
   logic                                    write_next;
 
   assign valid = {push, entry_valid & ~entry_reading};
   assign partial = {push_partial, entry_partial};
   assign target = {push_target, entry_target};
-  assign addr = {push_addr, entry_addr};
-  assign dword_en = {push_dword_en, entry_dword_en};
-  assign data = {push_data, entry_data};
   assign tag = {push_tag, entry_tag};
 
   // A write half in progress owns the bus next clock, so only a read half
@@ -71,6 +67,15 @@ module bus_scheduler #(
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       candidate[i] = valid[i] && ((target[i] & blocked) == '0) && (!read_valid || partial[i]);
+    end
+  end
+
+  // Macros that any candidate could take, which a lower-priority bus avoids
+  // without waiting for this pick
+  always_comb begin
+    wanted = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      wanted = wanted | (target[i] & {14{candidate[i]}});
     end
   end
 
@@ -121,19 +126,19 @@ module bus_scheduler #(
     end
   end
 
-  // Load the bus from the chosen entry
-  always_ff @(posedge clk) begin
-    if (pick_partial) begin
-      read_entry <= start_read;
-      read_addr <= select_addr(pick, addr);
-    end
+  // Load the bus in every clock, since the data are only used while a
+  // target is claimed. The pin fields pass a single multiplexer whose
+  // select comes from the buffer state alone, to keep the path from the
+  // east pins short.
+  assign from_buffer = read_valid || (pick[DEPTH-1:0] != '0);
 
-    if (write_next) begin
-      write_addr <= select_addr(source, addr);
-      write_dword_en <= select_dword_en(source, dword_en);
-      write_data <= select_data(source, data);
-      write_merge <= read_valid;
-    end
+  always_ff @(posedge clk) begin
+    read_entry <= start_read;
+    read_addr <= pick[DEPTH] ? push_addr : select_addr(pick[DEPTH-1:0], entry_addr);
+    write_addr <= from_buffer ? select_addr(source[DEPTH-1:0], entry_addr) : push_addr;
+    write_dword_en <= from_buffer ? select_dword_en(source[DEPTH-1:0], entry_dword_en) : push_dword_en;
+    write_data <= from_buffer ? select_data(source[DEPTH-1:0], entry_data) : push_data;
+    write_merge <= read_valid;
   end
 
   // One write per clock on the bus and none beside its own read half
@@ -144,31 +149,31 @@ module bus_scheduler #(
     end
   end
 
-  function automatic logic [5:0] select_addr(input logic [CANDIDATES-1:0] select,
-                                             input logic [CANDIDATES-1:0][5:0] value);
+  function automatic logic [5:0] select_addr(input logic [DEPTH-1:0] select,
+                                             input logic [DEPTH-1:0][5:0] value);
     logic [5:0] result;
     result = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       result = result | (value[i] & {6{select[i]}});
     end
     return result;
   endfunction
 
-  function automatic logic [7:0] select_dword_en(input logic [CANDIDATES-1:0] select,
-                                                 input logic [CANDIDATES-1:0][7:0] value);
+  function automatic logic [7:0] select_dword_en(input logic [DEPTH-1:0] select,
+                                                 input logic [DEPTH-1:0][7:0] value);
     logic [7:0] result;
     result = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       result = result | (value[i] & {8{select[i]}});
     end
     return result;
   endfunction
 
-  function automatic logic [255:0] select_data(input logic [CANDIDATES-1:0] select,
-                                               input logic [CANDIDATES-1:0][255:0] value);
+  function automatic logic [255:0] select_data(input logic [DEPTH-1:0] select,
+                                               input logic [DEPTH-1:0][255:0] value);
     logic [255:0] result;
     result = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       result = result | (value[i] & {256{select[i]}});
     end
     return result;

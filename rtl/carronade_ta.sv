@@ -199,7 +199,7 @@ module carronade_ta
     .queue_valid        (queue_valid),
     .queue_inst         (queue_inst),
     .head_pointer       (head_pointer),
-    .grant              (grant != '0),
+    .grant              (grant),
     .grant_thread       (grant_thread),
     .grant_entry        (grant_entry),
     .grant_inst         (grant_inst),

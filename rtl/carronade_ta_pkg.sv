@@ -64,6 +64,23 @@ package carronade_ta_pkg;
     return distance < 7'(length);
   endfunction
 
+  // registers [start, start + span] modulo 128 contain register, where span
+  // comes late from the region decode and needs no increment
+  function automatic logic span_holds(input logic [6:0] start, input logic [3:0] span, input logic [6:0] register);
+    logic [6:0] distance;
+    distance = register - start;
+    return distance <= 7'(span);
+  endfunction
+
+  // registers [start_a, start_a + span_a] and [start_b, start_b + length_b)
+  // modulo 128 share a register
+  function automatic logic span_meets(input logic [6:0] start_a, input logic [3:0] span_a,
+                                      input logic [6:0] start_b, input logic [2:0] length_b);
+    logic [6:0] distance;
+    distance = start_b - start_a;
+    return (length_b != 3'd0) && ((distance <= 7'(span_a)) || (8'(distance) > 8'd128 - 8'(length_b)));
+  endfunction
+
   // two ranges modulo 128 share a register
   function automatic logic ranges_meet(input logic [6:0] start_a, input logic [3:0] length_a,
                                        input logic [6:0] start_b, input logic [2:0] length_b);

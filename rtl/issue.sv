@@ -36,40 +36,58 @@ module issue
   logic [1:0]  slot;
   logic        sequence_source;
   logic        sequence_half;
+  logic [6:0]  window;
+  logic        need_even;
+  logic        need_odd;
+  logic        last;
 
   source_t     source;
   logic        sourced;
-  logic [3:0]  step;
-  logic [6:0]  window;
-  logic        reach;
-  logic        need_even;
-  logic        need_odd;
+  logic        step_parity;
+  logic        claimed_even;
+  logic        claimed_odd;
   logic        stall;
   logic        advance;
-  logic        more;
+  logic        first_sourced;
+  logic        next_half;
+  logic [6:0]  next_window;
+  logic        next_reach;
+  logic        next_last;
   logic [39:0] fields;
 
-  // Decode the current beat
   assign source = sequence_source ? inst.src1 : inst.src0;
   assign sourced = inst.src_count != 2'd0;
-  assign step = sequence_half ? source.step : 4'd0;
-  assign window = source.region.origin + 7'(step);
-  assign reach = sequence_half ? source.reach[1] : source.reach[0];
+  assign step_parity = sequence_half && source.step[0];
 
-  // Window registers w and w+1 sit in opposite banks
-  assign need_even = sourced && (window[0] ? reach : 1'b1);
-  assign need_odd = sourced && (window[0] ? 1'b1 : reach);
+  // Read both banks of the window, w and w+1 sitting in opposite banks
   assign read_addr_odd = window[6:1];
   assign read_addr_even = window[6:1] + 6'(window[0]);
 
-  // Stall on a write claimed for either bank of the thread
-  assign stall = valid && ((need_even && claim[{thread, 1'b0}]) || (need_odd && claim[{thread, 1'b1}]));
+  // Stall on a write claimed for a bank that the beat reads. The beat
+  // decode is registered so that the grant sees the stall early.
+  always_comb begin
+    claimed_even = 1'b0;
+    claimed_odd = 1'b0;
+    for (int t = 0; t < 7; t++) begin
+      claimed_even = claimed_even | (read_thread[t] & claim[2*t]);
+      claimed_odd = claimed_odd | (read_thread[t] & claim[2*t+1]);
+    end
+  end
+
+  assign stall = valid && ((need_even && claimed_even) || (need_odd && claimed_odd));
   assign advance = valid && !stall;
-  assign more = sourced && ((!sequence_half && source.two_beats) || (!sequence_source && (inst.src_count == 2'd2)));
-  assign issue_ready = !valid || (!more && !stall);
+  assign issue_ready = !valid || (last && !stall);
 
   assign read_even = advance && need_even;
   assign read_odd = advance && need_odd;
+
+  // Decode the beat after the current one
+  assign next_half = !sequence_half && source.two_beats;
+  assign next_window = next_half ? (source.region.origin + 7'(source.step)) : inst.src1.region.origin;
+  assign next_reach = next_half ? source.reach[1] : inst.src1.reach[0];
+  assign next_last = next_half ? !(!sequence_source && (inst.src_count == 2'd2)) : !inst.src1.two_beats;
+
+  assign first_sourced = grant_inst.src_count != 2'd0;
 
   // Issue register
   always_ff @(posedge clk) begin
@@ -77,7 +95,7 @@ module issue
       valid <= 1'b0;
     end else if (grant != '0) begin
       valid <= 1'b1;
-    end else if (advance && !more) begin
+    end else if (advance && last) begin
       valid <= 1'b0;
     end
   end
@@ -90,13 +108,17 @@ module issue
       slot <= send_slot[grant_thread];
       sequence_source <= 1'b0;
       sequence_half <= 1'b0;
+      window <= grant_inst.src0.region.origin;
+      need_even <= first_sourced && (!grant_inst.src0.region.origin[0] || grant_inst.src0.reach[0]);
+      need_odd <= first_sourced && (grant_inst.src0.region.origin[0] || grant_inst.src0.reach[0]);
+      last <= grant_inst.beats == 3'd1;
     end else if (advance) begin
-      if (!sequence_half && source.two_beats) begin
-        sequence_half <= 1'b1;
-      end else begin
-        sequence_source <= 1'b1;
-        sequence_half <= 1'b0;
-      end
+      sequence_source <= sequence_source || !next_half;
+      sequence_half <= next_half;
+      window <= next_window;
+      need_even <= !next_window[0] || next_reach;
+      need_odd <= next_window[0] || next_reach;
+      last <= next_last;
     end
   end
 
@@ -126,13 +148,13 @@ module issue
       beat_thread <= thread;
       beat_source <= sequence_source;
       beat_half <= sequence_half;
-      beat_last <= !more;
+      beat_last <= last;
       beat_inst <= fields;
       beat_sourced <= sourced;
       beat_region <= source.region;
       beat_simd16 <= inst.simd16;
       beat_two_beats <= source.two_beats;
-      beat_step <= step[0];
+      beat_step <= step_parity;
       beat_parity <= window[0];
     end
   end

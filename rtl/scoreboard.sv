@@ -12,7 +12,7 @@ module scoreboard
   input  logic [13:0]            queue_valid,
   input  inst_t [13:0]           queue_inst,
   input  logic [6:0]             head_pointer,
-  input  logic                   grant,
+  input  logic [6:0]             grant,
   input  logic [2:0]             grant_thread,
   input  logic [13:0]            grant_entry,
   input  inst_t                  grant_inst,
@@ -50,12 +50,20 @@ module scoreboard
   logic                   alu_alloc_one;
   logic                   alu_alloc_two;
   logic                   send_alloc;
+  inst_t [6:0]            head;
+  logic [6:0]             head_alu_one;
+  logic [6:0]             head_alu_two;
+  logic [6:0]             head_send;
+  logic [6:0][6:0]        head_second_reg;
+  logic [6:0]             second_reg;
 
   logic [2:0]             enqueue_thread;
   logic [6:0]             src0_start;
-  logic [3:0]             src0_length;
+  logic                   src0_on;
+  logic [3:0]             src0_span;
   logic [6:0]             src1_start;
-  logic [3:0]             src1_length;
+  logic                   src1_on;
+  logic [3:0]             src1_span;
   logic [7:0]             enqueue_alu_hazard;
   logic [3:0]             enqueue_send_hazard;
   logic [2:0]             enqueue_sibling_dep;
@@ -89,10 +97,28 @@ module scoreboard
     end
   end
 
+  // Decode what each head takes, so that the grant only selects
+  always_comb begin
+    for (int t = 0; t < 7; t++) begin
+      head[t] = queue_inst[{3'(t), head_pointer[t]}];
+      head_alu_one[t] = (head[t].kind == CLASS_ALU) && (head[t].dst_len != 3'd0);
+      head_alu_two[t] = (head[t].kind == CLASS_ALU) && (head[t].dst_len == 3'd2);
+      head_send[t] = head[t].kind == CLASS_SEND_RESPONSE;
+      head_second_reg[t] = head[t].dst_reg + 7'd1;
+    end
+  end
+
+  always_comb begin
+    second_reg = '0;
+    for (int t = 0; t < 7; t++) begin
+      second_reg = second_reg | (head_second_reg[t] & {7{grant[t]}});
+    end
+  end
+
   // Allocate at the grant
-  assign alu_alloc_one = grant && (grant_inst.kind == CLASS_ALU) && (grant_inst.dst_len != 3'd0);
-  assign alu_alloc_two = alu_alloc_one && (grant_inst.dst_len == 3'd2);
-  assign send_alloc = grant && (grant_inst.kind == CLASS_SEND_RESPONSE);
+  assign alu_alloc_one = (grant & head_alu_one) != '0;
+  assign alu_alloc_two = (grant & head_alu_two) != '0;
+  assign send_alloc = (grant & head_send) != '0;
 
   // Free a send slot on the return of its last register
   always_comb begin
@@ -119,14 +145,13 @@ module scoreboard
     end
   end
 
+  // Free entries follow the granted instruction in every clock, since
+  // their fields are only read once the entry is valid
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (alu_alloc_one && alu_first[k]) begin
+      if (!alu_valid[k]) begin
         alu_thread[k] <= grant_thread;
-        alu_reg[k] <= grant_inst.dst_reg;
-      end else if (alu_alloc_two && alu_second[k]) begin
-        alu_thread[k] <= grant_thread;
-        alu_reg[k] <= grant_inst.dst_reg + 7'd1;
+        alu_reg[k] <= alu_first[k] ? grant_inst.dst_reg : second_reg;
       end
     end
   end
@@ -137,7 +162,7 @@ module scoreboard
     end else begin
       for (int t = 0; t < 7; t++) begin
         for (int s = 0; s < 4; s++) begin
-          if (send_alloc && (grant_thread == 3'(t)) && (send_slot[t] == 2'(s))) begin
+          if (grant[t] && head_send[t] && (send_slot[t] == 2'(s))) begin
             slot_valid[t][s] <= 1'b1;
           end else if (slot_free_now[t][s]) begin
             slot_valid[t][s] <= 1'b0;
@@ -150,10 +175,11 @@ module scoreboard
   always_ff @(posedge clk) begin
     for (int t = 0; t < 7; t++) begin
       for (int s = 0; s < 4; s++) begin
-        if (send_alloc && (grant_thread == 3'(t)) && (send_slot[t] == 2'(s))) begin
-          slot_start[t][s] <= grant_inst.dst_reg;
-          slot_length[t][s] <= grant_inst.dst_len;
-          slot_remaining[t][s] <= grant_inst.dst_len;
+        // Free slots follow the head of their own thread
+        if (!slot_valid[t][s]) begin
+          slot_start[t][s] <= head[t].dst_reg;
+          slot_length[t][s] <= head[t].dst_len;
+          slot_remaining[t][s] <= head[t].dst_len;
         end else if (send_retire && (send_retire_thread == 3'(t)) && (send_retire_slot == 2'(s))) begin
           slot_remaining[t][s] <= slot_remaining[t][s] - 3'd1;
         end
@@ -164,22 +190,24 @@ module scoreboard
   // Source and destination ranges of the arriving instruction
   assign enqueue_thread = enqueue_entry[3:1];
   assign src0_start = enqueue_inst.src0.region.origin;
-  assign src0_length = (enqueue_inst.src_count != 2'd0) ? enqueue_inst.src0.span + 4'd1 : 4'd0;
+  assign src0_on = enqueue_inst.src_count != 2'd0;
+  assign src0_span = enqueue_inst.src0.span;
   assign src1_start = enqueue_inst.src1.region.origin;
-  assign src1_length = (enqueue_inst.src_count == 2'd2) ? enqueue_inst.src1.span + 4'd1 : 4'd0;
+  assign src1_on = enqueue_inst.src_count == 2'd2;
+  assign src1_span = enqueue_inst.src1.span;
 
   // Compare against the entries of its thread that do not retire at this edge
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       enqueue_alu_hazard[k] = alu_valid[k] && !alu_retire[k] && (alu_thread[k] == enqueue_thread)
-                              && (range_holds(src0_start, src0_length, alu_reg[k])
-                                  || range_holds(src1_start, src1_length, alu_reg[k])
+                              && ((src0_on && span_holds(src0_start, src0_span, alu_reg[k]))
+                                  || (src1_on && span_holds(src1_start, src1_span, alu_reg[k]))
                                   || range_holds(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), alu_reg[k]));
     end
     for (int s = 0; s < 4; s++) begin
       enqueue_send_hazard[s] = slot_valid[enqueue_thread][s] && !slot_free_now[enqueue_thread][s]
-                               && (ranges_meet(src0_start, src0_length, slot_start[enqueue_thread][s], slot_length[enqueue_thread][s])
-                                   || ranges_meet(src1_start, src1_length, slot_start[enqueue_thread][s], slot_length[enqueue_thread][s])
+                               && ((src0_on && span_meets(src0_start, src0_span, slot_start[enqueue_thread][s], slot_length[enqueue_thread][s]))
+                                   || (src1_on && span_meets(src1_start, src1_span, slot_start[enqueue_thread][s], slot_length[enqueue_thread][s]))
                                    || ranges_meet(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), slot_start[enqueue_thread][s], slot_length[enqueue_thread][s]));
     end
   end
@@ -190,24 +218,24 @@ module scoreboard
 
   always_comb begin
     logic [6:0] first_reg;
-    logic [6:0] second_reg;
+    logic [6:0] next_reg;
     logic       sibling_alu;
     logic       sibling_send;
     first_reg = sibling.dst_reg;
-    second_reg = sibling.dst_reg + 7'd1;
+    next_reg = sibling.dst_reg + 7'd1;
     sibling_alu = queue_valid[enqueue_entry ^ 4'd1] && (sibling.kind == CLASS_ALU);
     sibling_send = queue_valid[enqueue_entry ^ 4'd1] && (sibling.kind == CLASS_SEND_RESPONSE);
     enqueue_sibling_dep[0] = sibling_alu && (sibling.dst_len != 3'd0)
-                             && (range_holds(src0_start, src0_length, first_reg)
-                                 || range_holds(src1_start, src1_length, first_reg)
+                             && ((src0_on && span_holds(src0_start, src0_span, first_reg))
+                                 || (src1_on && span_holds(src1_start, src1_span, first_reg))
                                  || range_holds(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), first_reg));
     enqueue_sibling_dep[1] = sibling_alu && (sibling.dst_len == 3'd2)
-                             && (range_holds(src0_start, src0_length, second_reg)
-                                 || range_holds(src1_start, src1_length, second_reg)
-                                 || range_holds(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), second_reg));
+                             && ((src0_on && span_holds(src0_start, src0_span, next_reg))
+                                 || (src1_on && span_holds(src1_start, src1_span, next_reg))
+                                 || range_holds(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), next_reg));
     enqueue_sibling_dep[2] = sibling_send
-                             && (ranges_meet(src0_start, src0_length, sibling.dst_reg, sibling.dst_len)
-                                 || ranges_meet(src1_start, src1_length, sibling.dst_reg, sibling.dst_len)
+                             && ((src0_on && span_meets(src0_start, src0_span, sibling.dst_reg, sibling.dst_len))
+                                 || (src1_on && span_meets(src1_start, src1_span, sibling.dst_reg, sibling.dst_len))
                                  || ranges_meet(enqueue_inst.dst_reg, 4'(enqueue_inst.dst_len), sibling.dst_reg, sibling.dst_len));
   end
 
@@ -216,7 +244,7 @@ module scoreboard
     if (core_reset) begin
       last_grant_entry <= '0;
     end else begin
-      last_grant_entry <= grant ? grant_entry : '0;
+      last_grant_entry <= grant_entry;
     end
   end
 
@@ -248,10 +276,10 @@ module scoreboard
   // Head hazard, including the grant of the previous clock
   always_comb begin
     for (int t = 0; t < 7; t++) begin
-      logic [3:0] head;
-      head = {3'(t), head_pointer[t]};
-      head_hazard[t] = (|alu_hazard[head]) || (|send_hazard[head])
-                       || (last_grant_entry[head ^ 4'd1] && (|sibling_dep[head]));
+      logic [3:0] entry;
+      entry = {3'(t), head_pointer[t]};
+      head_hazard[t] = (|alu_hazard[entry]) || (|send_hazard[entry])
+                       || (last_grant_entry[entry ^ 4'd1] && (|sibling_dep[entry]));
     end
   end
 

@@ -64,8 +64,7 @@ module write_scheduler (
 );
 
   logic [13:0] half_busy;
-  logic [13:0] wb_pick_target;
-  logic [13:0] mr_pick_target;
+  logic [13:0] wb_wanted;
   logic        wb_retire;
   logic [7:0]  wb_retire_tag;
   logic [4:0]  mr_retire_tag;
@@ -73,7 +72,8 @@ module write_scheduler (
   // Write halves of the reads in progress own their macros next clock
   assign half_busy = wb_read_target | mr_read_target;
 
-  // Writebacks claim first, message returns take the macros left over
+  // Writebacks claim first, message returns take the macros that no
+  // writeback wants
   bus_scheduler #(
     .DEPTH    (8),
     .TAG_BITS (8)
@@ -101,7 +101,7 @@ module write_scheduler (
     .release_entry  (wb_release),
     .start_read     (wb_start_read),
     .push_taken     (wb_push_taken),
-    .pick_target    (wb_pick_target),
+    .wanted         (wb_wanted),
     .retire         (wb_retire),
     .retire_tag     (wb_retire_tag),
     .write_target   (wb_write_target),
@@ -120,7 +120,7 @@ module write_scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
     .core_reset     (core_reset),
-    .blocked        (half_busy | wb_pick_target),
+    .blocked        (half_busy | wb_wanted),
     .entry_valid    (mr_valid),
     .entry_reading  (mr_reading),
     .entry_partial  (mr_partial),
@@ -140,7 +140,7 @@ module write_scheduler (
     .release_entry  (mr_release),
     .start_read     (mr_start_read),
     .push_taken     (mr_push_taken),
-    .pick_target    (mr_pick_target),
+    .wanted         (),
     .retire         (send_retire),
     .retire_tag     (mr_retire_tag),
     .write_target   (mr_write_target),
