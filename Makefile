@@ -6,7 +6,7 @@ BUILD ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
 
 # Four threads in every tool, so that runs repeat
-NUM_CORES := 4
+override NUM_CORES := 4
 
 ROOT := $(CURDIR)
 WORK := $(abspath $(BUILD))
@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/carronade_ta_func.sdc $(TECH)/margins.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl
+PLACE_INPUTS = flow/port_registers.tcl flow/place_post.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl
 

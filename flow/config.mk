@@ -81,7 +81,8 @@ export PLACE_DENSITY = 0.35
 # Routability mode read the macro pin edges as overflow, inflated the cells
 # threefold and diverged (GPL-0305). Congestion is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # Clock tree
 export CTS_BUF_LIST = $(shell cat $(TECH_DIR)/clock_cells.txt)

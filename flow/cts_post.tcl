@@ -15,8 +15,9 @@ proc clock_leaves {net} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm Y] getNet]
+                set output [$inst getFirstOutput]
+                if {[regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
                 } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
                     incr registers
                 }
@@ -28,26 +29,53 @@ proc clock_leaves {net} {
     return $leaves
 }
 
-# Hang each macro on the nearest leaf buffer of its own clock
+# Hang each macro on the register tree
+# Each macro gets a buffer of its own next to its clock pin, driven by the net
+# above the nearest leaf buffer. Its clock then passes as many buffers as the
+# flops near it, and no leaf carries a macro's wire.
+set count 0
 dict for {name net_name} $::macro_clock_nets {
     set inst [$block findInst $name]
+    set root [$block findNet $net_name]
+    if {$inst eq "NULL" || $root eq "NULL"} {
+        error "cts_post: $name or its clock net $net_name is gone"
+    }
     set clock [$inst findITerm clk]
     lassign [$clock getAvgXY] found x y
     set best ""
-    foreach leaf [clock_leaves [$block findNet $net_name]] {
+    foreach leaf [clock_leaves $root] {
         foreach iterm [$leaf getITerms] {
             if {![$iterm isOutputSignal]} continue
             lassign [$iterm getAvgXY] found leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [$iterm getInst]] }
         }
     }
     if {$best eq ""} {
         error "cts_post: no leaf of $net_name for $name"
     }
-    $clock connect [lindex $best 1]
-    puts [format "cts_post: %s on %s, %.1f um away" $name [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+    set leaf_buffer [lindex $best 1]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$count"]
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock connect $net
+
+    # Place it just outside the macro, level with the clock pin
+    set box [$inst getBBox]
+    set halo [expr {round(2.5 * $dbu)}]
+    set pin_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $halo - [[$buffer getMaster] getWidth] : [$box xMax] + $halo}]
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_post: %s on clknet_macro_%d under %s, %.1f um from the nearest leaf" $name $count [$parent getName] [expr {[lindex $best 0] / double($dbu)}]]
+    incr count
 }
+estimate_parasitics -placement
+repair_clock_nets
+global_connect
+detailed_placement
 
 # Read the constraints again
 # Port budgets now count from the mean arrival at the registers.

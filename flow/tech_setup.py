@@ -41,12 +41,12 @@ def liberty_cells(lib_dir, vt):
 
 def dont_use_cells(cells):
     rules = [
-        # kit default: sub-unit drives crowd the pins of M1 and M2
+        # the kit's own default, which eases congestion
         (r"x1p|xp\d", "weak cell"),
         # scan flops come from the swap after floorplan, clock gates from the clock_gate wrapper
         (r"^SDF", "scan flop"),
         (r"^ICG", "clock gate"),
-        # the flip-flops that have no SDFH twin: Q output, falling edge, asynchronous set and reset
+        # flip-flops with no SDFH twin (Q output, falling edge, asynchronous set and reset)
         (r"^DFFHQx", "no scan twin"),
         (r"^DFFL", "falling edge"),
         (r"^DFFASR", "asynchronous reset"),
@@ -141,9 +141,9 @@ def write_margins(path, period):
         ("FLOORPLAN", 0, 0,
          "No wires exist yet, so sizing against a margin only adds area and SLVT cells."),
         ("CTS", round(0.05 * period), 10,
-         "Placement estimates miss the detours around the macro columns; 5% of the period covers the loss to global route."),
+         "Placement estimates miss the detours around the macro columns, so 5% of the period is kept for the loss to global route."),
         ("GRT", round(0.02 * period), 10,
-         "Global route came within 25 ps of extracted timing. Hold keeps 10 ps for the corner-by-corner SPEF read."),
+         "The slack change from global route to sign-off must stay inside this margin, 2% of the period. Hold keeps 10 ps for reading each corner's parasitics apart."),
     ]
     with open(path, "w") as out:
         out.write("# Stage margins in ps, written by flow/tech_setup.py\n")

@@ -231,6 +231,61 @@ section pins {
     }
 }
 
+# Port registers
+# The registers behind each port, found through buffers and inverters and on
+# inputs through two other gates, stand within 15 um of their edge of the core.
+section "port registers" {
+    set far 0
+    set total 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_* $name]} continue
+        set gates [expr {[$bterm getIoType] eq "INPUT" ? 2 : 0}]
+        set nets [list [list [$bterm getNet] $gates]]
+        set seen {}
+        set registers 0
+        while {[llength $nets]} {
+            set next {}
+            foreach entry $nets {
+                lassign $entry net gates
+                if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} continue
+                lappend seen $net
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(SDFH|DFF)} $master]} {
+                        if {[[$iterm getMTerm] getName] ni {D QN}} continue
+                        incr registers
+                        set box [$inst getBBox]
+                        set distance [expr {[regexp {^(op_|wb_|mr_)} $name] ? [um [expr {[$core xMax] - [$box xMax]}]] : [um [expr {[$box xMin] - [$core xMin]}]]}]
+                        if {$distance > 15.0} {
+                            incr far
+                            if {$far <= 5} { puts [format "check:      %s for %s stands %.1f um from its edge" [$inst getName] $name $distance] }
+                        }
+                        continue
+                    }
+                    if {[$inst isBlock]} continue
+                    set passes [regexp {^(BUF|INV|HB)} $master]
+                    if {!$passes && ($gates == 0 || ![$iterm isInputSignal])} continue
+                    set left [expr {$passes ? $gates : $gates - 1}]
+                    foreach other [$inst getITerms] {
+                        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq $net} continue
+                        if {!$passes && ![$other isOutputSignal]} continue
+                        lappend next [list [$other getNet] $left]
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {$registers == 0} {
+            incr far
+            if {$far <= 5} { puts "check:      $name reaches no register" }
+        }
+        incr total $registers
+    }
+    report [expr {$total > 0 && $far == 0}] "port registers" "$far misplaced or missing, $total port registers found"
+}
+
 # Scan chains
 # Chains are traced from scan_in[i] through SI pins, past any buffers or
 # inverters that repair has added, to scan_out[i].

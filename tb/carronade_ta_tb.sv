@@ -609,6 +609,107 @@ module carronade_ta_tb;
       read_back(2, 31, 3);
       wait_idle("meeting read back");
     end
+
+    // Queue writebacks in the write buffer, one burst per thread
+    note("writes: bursts of eight partial writebacks to one macro");
+    begin
+      logic [7:0] masks [THREADS];
+      masks = '{8'h3f, 8'hf0, 8'h1e, 8'h7f, 8'hfe, 8'h30, 8'h5d};
+      for (int t = 0; t < THREADS; t++) buffer_burst(t, 40 + t % 2, masks[t]);
+    end
+  endtask
+
+  // Release eight held partial writebacks to one macro on consecutive edges.
+  // Each of them holds the macro for two clocks, so about half of them wait in
+  // the write buffer at once. The registers are read back afterwards.
+  task automatic buffer_burst(int thread, int first_register, logic [7:0] enable);
+    for (int k = 0; k < 8; k++) begin
+      pipe.hold_writeback(thread, first_register + 2 * k, enable);
+      push(generator.writer(thread, first_register + 2 * k, 1));
+    end
+    for (int k = 0; k < 8; k++) wait_held_writeback(thread, first_register + 2 * k);
+    for (int k = 0; k < 8; k++) pipe.release_writeback(thread, first_register + 2 * k);
+    wait_idle("buffer burst");
+    read_back(thread, first_register, 16);
+    wait_idle("buffer burst read back");
+  endtask
+
+  // Shuffle with the bench's own random source
+  function automatic void shuffle(ref int items [$]);
+    for (int k = items.size() - 1; k > 0; k--) begin
+      int pick;
+      int swapped;
+      pick = random.range(0, k);
+      swapped = items[k];
+      items[k] = items[pick];
+      items[pick] = swapped;
+    end
+  endfunction
+
+  // Hold four sends of one thread, one per slot, then check that a reader just
+  // past each response range goes ahead and a reader of its last register
+  // waits. The ranges start 8 registers apart, so no reader meets another range.
+  task automatic slot_round(int thread);
+    int lengths [SEND_SLOTS];
+    int serials [$];
+    int order [$];
+    for (int s = 0; s < SEND_SLOTS; s++) begin
+      lengths[s] = (s + thread) % SEND_SLOTS + 1;
+      for (int i = 0; i < lengths[s]; i++) message_unit.hold_response(thread, 8 * s + i, 8'hff);
+      push(generator.request(thread, 8 * s, lengths[s]));
+    end
+    for (int s = 0; s < SEND_SLOTS; s++) wait_held_response(thread, 8 * s + lengths[s] - 1);
+
+    // read past each range, which must not wait
+    serials.delete();
+    for (int s = 0; s < SEND_SLOTS; s++) begin
+      serials.push_back(monitor.next_serial + s);
+      read_back(thread, 8 * s + lengths[s], 1);
+    end
+    tick(40);
+    foreach (serials[k])
+      if (!monitor.by_serial.exists(serials[k]) || monitor.by_serial[serials[k]].first_edge < 0)
+        monitor.fail($sformatf("sends: thread %0d reader of r%0d waited for a send slot that does not cover it",
+                               thread, 8 * k + lengths[k]));
+
+    // read the last register of each range, which must wait, one slot at a time
+    // in random order so that every reader enters while its slot is busy
+    for (int s = 0; s < SEND_SLOTS; s++) order.push_back(s);
+    shuffle(order);
+    foreach (order[k]) begin
+      int slot;
+      int serial;
+      int waited;
+      int returns [$];
+      slot = order[k];
+      serial = monitor.next_serial;
+      read_back(thread, 8 * slot + lengths[slot] - 1, 1);
+      tick(40);
+      if (monitor.by_serial.exists(serial) && monitor.by_serial[serial].first_edge >= 0)
+        monitor.fail($sformatf("sends: thread %0d reader of r%0d did not wait for its send", thread,
+                               8 * slot + lengths[slot] - 1));
+
+      // release the returns of this slot in random order
+      for (int i = 0; i < lengths[slot]; i++) returns.push_back(8 * slot + i);
+      shuffle(returns);
+      foreach (returns[i]) begin
+        message_unit.release_response(thread, returns[i]);
+        tick(random.range(0, 3));
+      end
+      waited = 0;
+      while (!monitor.by_serial.exists(serial) || monitor.by_serial[serial].first_edge < 0) begin
+        tick();
+        waited++;
+        if (waited > 500)
+          monitor.fail($sformatf("sends: thread %0d reader of r%0d never issued", thread,
+                                 8 * slot + lengths[slot] - 1));
+      end
+    end
+    wait_idle("send slot round");
+    for (int s = 0; s < SEND_SLOTS; s++) read_back(thread, 8 * s, lengths[s]);
+    wait_idle("send slot read back");
+    note($sformatf("sends: thread %0d slots held with lengths %0d %0d %0d %0d", thread, lengths[0],
+                   lengths[1], lengths[2], lengths[3]));
   endtask
 
   // Send slots, returns in any order and retirement timing
@@ -639,6 +740,10 @@ module carronade_ta_tb;
     end
     wait_idle("five sends");
     note("sends: fifth response read back");
+
+    // Fill the four send slots of every thread, lengths rotated over the slots
+    note("sends: four sends on every thread, lengths 1 to 4, returns held");
+    for (int t = 0; t < THREADS; t++) slot_round(t);
 
     // Return in random order with all-clear beats
     note("sends: returns in random order with all-clear beats");
