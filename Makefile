@@ -4,6 +4,7 @@ DESIGN := carronade_ta
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Four threads in every tool, so that runs repeat
 override NUM_CORES := 4
@@ -11,12 +12,13 @@ override NUM_CORES := 4
 ROOT := $(CURDIR)
 WORK := $(abspath $(BUILD))
 TECH := $(WORK)/tech
+STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # The platform sets DONT_USE_CELLS itself, so the list must come on the command line.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -28,79 +30,136 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TECH_DIR=$(TECH) \
 	DONT_USE_CELLS="$$(cat $(TECH)/dont_use.txt)"
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/carronade_ta_func.sdc $(TECH)/margins.mk
+# Stage inputs
+TECH_INPUTS = flow/tech_setup.py flow/config.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/carronade_ta_func.sdc
 FLOORPLAN_INPUTS = flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/port_registers.tcl flow/place_post.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = flow/port_registers.tcl flow/place_post.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl
 
-.PHONY: all tech synth floorplan global_place place cts route final check pin_order test-check clean
+.PHONY: all tech synth floorplan global_place place cts route final check test-check \
+	pin_order ci function early picture clean FORCE
 all: place
+
+# Content stamps
+# A stamp is rewritten only when the content of its stage's inputs changes, so
+# a fresh checkout beside older results redoes only the stages that changed.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "== $(1) inputs changed"; fi
+endef
+$(eval $(call stamp,tech,$(TECH_INPUTS)))
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
 
 # Technology set-up
 tech: $(TECH)/margins.mk
-
-$(TECH)/margins.mk: flow/tech_setup.py flow/config.mk
+$(TECH)/margins.mk: $(STAMPS)/tech.sha
 	@echo "== technology set-up in $(TECH)"
 	python3 flow/tech_setup.py --platform $(FLOW_HOME)/platforms/asap7 \
 		--vt "$$(sed -n 's/^export ASAP7_USE_VT = //p' flow/config.mk)" \
 		--slvt-cap 35 --period 1250 --out $(TECH)
 
 # Stages
-# Each stage starts again when its own scripts change, and ORFS redoes the later ones.
+# Each stage runs again when its own inputs or an earlier stage change. The
+# do- targets of ORFS run one stage without looking at the dates of the others.
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(TECH)/margins.mk
 	@echo "== synthesis"
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	@echo "== floorplan"
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 global_place: $(RESULTS)/3_3_place_gp.odb
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
 	@echo "== global placement"
-	rm -f $(RESULTS)/3_*
-	$(ORFS) 3_3_place_gp
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	@echo "== placement"
-	$(ORFS) place
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
+	@echo "== resizing, detailed placement and setup repair"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	@echo "== clock tree"
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	@echo "== routing"
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 
-final: $(RESULTS)/5_route.odb
-	$(ORFS) final
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	@echo "== fill, final report and GDS"
+	$(ORFS) do-final do-gds
 
 # Pin order, regenerated only when its script changes
 pin_order: flow/pin_order.txt
 flow/pin_order.txt: flow/pin_order.py
 	python3 flow/pin_order.py > $@
 
-# Floorplan and scan check on the latest placed database
-CHECK_ODB ?= $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb))
+# Floorplan and scan check on the placed database
+CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_PIN_ORDER ?= flow/pin_order.txt
 check:
-	@test -n "$(CHECK_ODB)" || { echo "check: no placed database under $(RESULTS)"; exit 1; }
+	@test -f "$(CHECK_ODB)" || { echo "check: no placed database at $(CHECK_ODB)"; exit 1; }
 	CHECK_ODB=$(CHECK_ODB) PIN_ORDER_FILE=$(CHECK_PIN_ORDER) TECH_VT_FILE=$(TECH)/vt.tcl \
-	FLOW_CONFIG=flow/config.mk \
+	FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 # The check must fail on a pin order with two east pins swapped
 test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
+
+# Sign-off checks of the function: lock, design, bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/function
+
+# Constraints and taps on the placed database
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
+
+# Layout picture of the placed database
+PICTURE_STAGE ?= 3_place
+picture:
+	cd $(RESULTS) && PICTURE_ODB=$(PICTURE_STAGE).odb PICTURE_BOXES=$(WORK)/$(PICTURE_STAGE).boxes \
+		openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(WORK)/$(PICTURE_STAGE).boxes $(WORK)/$(PICTURE_STAGE).png
+
+# Continuous integration
+# The function checks run beside the flow, which keeps the wall time near the
+# flow's own.
+ci:
+	@mkdir -p build
+	@echo "== function checks in the background"
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory place && \
+	$(MAKE) --no-print-directory check && \
+	$(MAKE) --no-print-directory test-check && \
+	$(MAKE) --no-print-directory early; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	echo "== function checks"; cat build/ci_function.log; \
+	echo "CI: flow exit $$flow_status, function exit $$function_status"; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 clean:
 	rm -rf $(WORK)

@@ -83,6 +83,7 @@ export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
 export CTS_BUF_LIST = $(shell cat $(TECH_DIR)/clock_cells.txt)

@@ -140,6 +140,8 @@ def write_margins(path, period):
     margins = [
         ("FLOORPLAN", 0, 0,
          "No wires exist yet, so sizing against a margin only adds area and SLVT cells."),
+        ("PLACE", 0, 0,
+         "The clock is still ideal, so setup is repaired to zero slack only and hold waits for the tree."),
         ("CTS", round(0.05 * period), 10,
          "Placement estimates miss the detours around the macro columns, so 5% of the period is kept for the loss to global route."),
         ("GRT", round(0.02 * period), 10,

@@ -22,7 +22,7 @@ proc um {value} {
 }
 
 # Read the inputs
-foreach name {CHECK_ODB PIN_ORDER_FILE TECH_VT_FILE FLOW_CONFIG} {
+foreach name {CHECK_ODB PIN_ORDER_FILE TECH_VT_FILE FLOW_CONFIG SIGNOFF_CONFIG} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "check: FAIL $name is not set or not readable"
         exit 1
@@ -231,12 +231,28 @@ section pins {
     }
 }
 
+# Reserved port bits
+# The sign-off configuration lists the port bits that the block leaves unread
+# or holds constant, each with its reason. They have no port register.
+set reserved {}
+set file [open $::env(SIGNOFF_CONFIG)]
+set allow ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\[\[?(\w+)} $line -> table]} { set allow "" }
+    if {[regexp {^what\s*=\s*"(unread_input|constant_output)"} $line]} { set allow 1 }
+    if {$allow ne "" && [regexp {^names\s*=\s*\[(.*)\]} $line -> names]} {
+        foreach name [regexp -all -inline {"[^"]+"} $names] { lappend reserved [string trim $name {"}] }
+    }
+}
+close $file
+
 # Port registers
 # The registers behind each port, found through buffers and inverters and on
 # inputs through two other gates, stand within 15 um of their edge of the core.
 section "port registers" {
     set far 0
     set total 0
+    set unused 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_* $name]} continue
@@ -277,13 +293,17 @@ section "port registers" {
             }
             set nets $next
         }
+        if {$registers == 0 && $name in $reserved} {
+            incr unused
+            continue
+        }
         if {$registers == 0} {
             incr far
-            if {$far <= 5} { puts "check:      $name reaches no register" }
+            if {$far <= 40} { puts "check:      $name reaches no register" }
         }
         incr total $registers
     }
-    report [expr {$total > 0 && $far == 0}] "port registers" "$far misplaced or missing, $total port registers found"
+    report [expr {$total > 0 && $far == 0}] "port registers" "$far misplaced or missing, $total port registers found, $unused reserved bits without one"
 }
 
 # Scan chains
