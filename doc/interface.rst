@@ -345,8 +345,8 @@ Writeback and message return to different      Both are written in the same
 macros in one clock                            clock, on their own buses.
 Read of a register with a write pending        Cannot happen. The reader waits
                                                for the write (hazard rule).
-Write to a register that a granted instruction Cannot happen within the
-still has to read                              protocol. An earlier reader of
+Write to a register that a granted             Cannot happen within the
+instruction still has to read                  protocol. An earlier reader of
                                                the same thread has sent its
                                                last beat before any later
                                                writer's writeback arrives.
