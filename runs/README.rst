@@ -17,6 +17,8 @@ r02c   8edfaed  placement        -2.6      -0.014     -       -         -      -
                 repair
 r03    bf6ba3b  placement        -2.6      -0.014     -       -         -      61,729      8,894
                 repair                                                         placed
+r04    bf6ba3b  clock tree,      -27.5     -10.1      6,053   -         -      -           -
+                stopped                               ends
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -24,3 +26,4 @@ Records:
 - r01: trial synthesis and the choice of GATHER_BYTES (``r01_trial_synthesis.rst``)
 - r02: placed timing and the RTL fixes of the grant cone (``r02_placement_timing.rst``)
 - r03: the committed flow through placement (``r03_placement.rst``)
+- r04: the first clock tree, stopped in hold repair (``r04_clock_tree.rst``)

@@ -52,3 +52,30 @@ latency limit of 7 unless the first crossbar pass were taken straight off the
 thread multiplexer. The crossbar is a third of the estimate, so halving it
 would move the total by about 5,000 cells, which does not justify losing the
 throughput target. The count after the rewrite is in the run table.
+
+After the rewrite
+-----------------
+
+A hierarchical synthesis of commit 8edfaed, which also carries the timing
+changes of run r02, gave these counts (own cells of each module). The flat
+netlist of run r03 has 57,296 cells, 7,554 flip-flops and 8,137 buffers.
+
+=======================================  ===========
+Module                                   Cells
+=======================================  ===========
+gather (window, select registers,        20,326
+crossbar)
+byte_select                              3,393
+scoreboard                               6,814
+write_buffer (writeback, 8 entries)      4,834
+bus_scheduler (writeback bus)            4,511
+bus_scheduler (message-return bus)       1,227
+write_buffer (message return, 2)         1,215
+intake with two source_span decoders     3,694 + 552 + 498
+arbiter                                  2,965
+thread_mux, even and odd                 1,220 x 2
+regfile_bank                             385 x 14
+operand_out                              1,062
+issue                                    856
+writeback_port, return_port              666 + 561
+=======================================  ===========
