@@ -21,8 +21,10 @@ Diagnosis
 The hold misses are on the scan inputs (SI). The flow reads the functional
 constraints with scan_en free so that shift paths get hold repair, and each
 chain hop joins two flip-flops a few um apart that hang on different leaves
-of the tree. With leaf arrivals spread by about 150 ps, every hop misses hold
-by up to 150 ps, and the shift mode has the same miss at any period. The
+of the tree. A miss of up to 152 ps on such short hops means that the leaf
+arrivals spread by about as much, although this run did not report the skew.
+The shift mode has the same miss at any period, since hold does not depend on
+it. The
 setup misses after the tree sit at the enable and test-enable pins of the
 clock gates, which are clocked early at the root of their branch and whose
 scan_en input carries half a period of input delay in the flow's constraints.
