@@ -712,6 +712,72 @@ module carronade_ta_tb;
                    lengths[1], lengths[2], lengths[3]));
   endtask
 
+  // Move r10-r11 to r11-r12 of thread 4, so that the destination overlaps the
+  // source. Partial returns to odd registers of the same thread claim the odd
+  // macro while the second half (window r11, r12) is decoded, and the pipe
+  // writes back at the first edge after op_last. The release point is swept
+  // so that the returns meet the second half's read at several offsets.
+  task automatic overlapping_move();
+    int saved_min;
+    int saved_max;
+    longint widest;
+    saved_min = pipe.delay_min;
+    saved_max = pipe.delay_max;
+    pipe.delay_min = 1;
+    pipe.delay_max = 1;
+    widest = 0;
+    note("sends: SIMD16 move of r10-r11 to r11-r12 with its second half stalled");
+    for (int offset = 0; offset < 6; offset++) begin
+      instruction_t move;
+      tracked_instruction record;
+      int serial;
+      longint gap;
+      longint first_write;
+
+      // hold partial returns to r41, r43, r45 and r47
+      for (int k = 0; k < SEND_SLOTS; k++) begin
+        message_unit.hold_response(4, 41 + 2 * k, 8'h3c);
+        push(generator.request(4, 41 + 2 * k, 1));
+      end
+      for (int k = 0; k < SEND_SLOTS; k++) wait_held_response(4, 41 + 2 * k);
+
+      // issue the move and release the returns behind it
+      move = generator.blank(4, CLASS_ALU);
+      move.exec_size = 1'b1;
+      move.src_count = 2'd1;
+      move.src0 = generator.contiguous(10, 1'b1, 2'd2);
+      move.dst_reg = 7'd11;
+      move.dst_len = 3'd2;
+      pipe.shape_writeback(4, 11, 8'hff);
+      pipe.shape_writeback(4, 12, 8'hff);
+      serial = monitor.next_serial;
+      push(move);
+      tick(offset);
+      for (int k = 0; k < SEND_SLOTS; k++) message_unit.release_response(4, 41 + 2 * k);
+      wait_idle("overlapping move");
+
+      // check the stall and the writeback edge
+      record = monitor.by_serial[serial];
+      gap = record.last_edge - record.first_edge;
+      if (gap > widest) widest = gap;
+      first_write = monitor.written_edge[4][11];
+      if (monitor.written_edge[4][12] < first_write) first_write = monitor.written_edge[4][12];
+      if (first_write != record.last_edge + 1)
+        monitor.fail($sformatf("sends: move writeback at edge %0d, op_last at edge %0d", first_write,
+                               record.last_edge));
+      note($sformatf("sends: move release offset %0d, second half %0d edges after the first", offset, gap));
+
+      // read the destination back
+      read_back(4, 11, 2);
+      wait_idle("overlapping move read back");
+    end
+    if (widest < 4)
+      monitor.fail($sformatf("sends: move halves at most %0d edges apart, returns never stalled the read",
+                             widest));
+    pipe.delay_min = saved_min;
+    pipe.delay_max = saved_max;
+  endtask
+
   // Send slots, returns in any order and retirement timing
   task automatic test_sends();
     int held;
@@ -797,6 +863,9 @@ module carronade_ta_tb;
         wait_idle("reader around retirement", 2000);
       end
     end
+
+    // Overlap a move's destination with its own source
+    overlapping_move();
   endtask
 
   // Arbitration order with credits held at zero, so every head is queued first

@@ -43,6 +43,7 @@ module ta_pipe
     logic [7:0]   enable;
     logic [255:0] data;
     longint       due;
+    longint       last_edge;
     bit           held;
     bit           guarded;
   } writeback_t;
@@ -144,8 +145,8 @@ module ta_pipe
   endfunction
 
   function automatic void inject_junk(int thread, int register_index, logic [255:0] data);
-    junk.push_back('{thread: thread, register_index: register_index, enable: 8'hff, data: data, due: 0, held: 0,
-                     guarded: 0});
+    junk.push_back('{thread: thread, register_index: register_index, enable: 8'hff, data: data, due: 0,
+                     last_edge: 0, held: 0, guarded: 0});
   endfunction
 
   // Take beats and schedule writebacks
@@ -177,6 +178,7 @@ module ta_pipe
           writeback.held = hold.exists(k);
           if (writeback.held) hold.delete(k);
           writeback.due = 0;
+          writeback.last_edge = edge_count;
           writeback.guarded = 0;
           if (!writeback.held) begin
             if (writeback.enable != 8'hff && writeback.enable != 8'h00) begin
@@ -219,6 +221,11 @@ module ta_pipe
             && (chosen < 0 || pending[i].due < pending[chosen].due))
           chosen = i;
       if (chosen >= 0) begin
+        // check the edge against the op_last beat
+        assert (edge_count + 1 > pending[chosen].last_edge)
+          else $error("pipe: writeback of thread %0d r%0d presented for edge %0d, op_last beat at edge %0d",
+                      pending[chosen].thread, pending[chosen].register_index, edge_count + 1,
+                      pending[chosen].last_edge);
         wb_valid = 1'b1;
         wb_thread = 3'(pending[chosen].thread);
         wb_reg = 7'(pending[chosen].register_index);
