@@ -187,7 +187,8 @@ added here.
      - high
      - The pipe and the message unit present no writeback or return of an
        instruction before the edge after its op_last beat is sampled.
-     - writes
+     - sends, a move from r10-r11 to r11-r12 with half 1 stalled behind
+       partial message returns and writebacks at the earliest legal edge
    * - S4
      - A send slot of thread 2 retires at edge E as its last register is
        written. An instruction of thread 2 that reads that register enters the
