@@ -6,12 +6,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract the routed wires
-# The same rules as the final report, read for both corners.
+# The same rules as the final report. The file is read once for each corner:
+# read once for both, the fast corner's hold came out a few ps off.
 proc read_routed_parasitics {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
 }
 read_routed_parasitics 5_4_eco_before
 

@@ -8,9 +8,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Global route
-# A probe of the placed design ended with 2,187 overflow after 20 passes,
-# spread over channel AB and the columns beside it, from 33,656 after five.
-# The detailed router takes what is left, so global route goes on with
-# congestion, and the run's record gives the overflow. The layer settings
-# are read in grt_pre.tcl.
+# With a sixth of M5 to M7 kept back, global route left 1,306 overflow after
+# 15 passes over the macro columns beside channel AB; with all of their tracks
+# given (flow/fastroute.tcl, read in grt_pre.tcl) it ends with none after 12.
+# The router goes on with congestion, so that the incremental routes after
+# repair finish and their tables show what is left; detailed route starts
+# only when the log's last table shows no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
