@@ -37,7 +37,10 @@ r08b   fbcc48d  clock tree       +1.0      -          +9.8    8,402     -      6
                 with repair,                          ps      pass 15            placed      placed
                 channel 30 um
 r08c   fbcc48d  global route,    -         -          -       1,306     -      -           -
-                running                                       pass 15
+                stopped                                       pass 15
+r09    0a7a692  global route     -12.2     -0.059     -39.6   0         -      84,786      10,609
+                with repair                           ps                         routed      routed
+                                                                                 globally    globally
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -52,3 +55,5 @@ Records:
   repair (``r07_spread_columns_tree.rst``)
 - r08: global route stopped by the clock nets' rules, and channel AB widened
   to 30 um (``r08_global_route_channel.rst``)
+- r09: global route with all of M5 to M7, and its repair
+  (``r09_global_route_layers.rst``)
