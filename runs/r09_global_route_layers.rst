@@ -140,3 +140,36 @@ parasitics.
 A probe that read the stage's guides back into a scratch session
 (``read_guides``) gave +80.7 ps setup and -71.9 ps hold at SS: guides are
 not the global route's own wires, so these figures were not used.
+
+Probe: the tree without the long-wire repair
+--------------------------------------------
+
+A leaf of the scheduler at 489 ps (``clknet_leaf_124_clk_regs``) hangs below
+two BUFx16f that the long-wire repair put after the tree, and its leaf
+buffer, driven through them, takes 92 ps where the leaves near the root take
+73::
+
+     1    4.9   29.0 1611.7 ^ wire35991/Y (BUFx16f_ASAP7_75t_SL)
+     9   34.5   20.4 1632.1 ^ wire36012/Y (BUFx16f_ASAP7_75t_SL)
+    20   13.8   91.8 1723.9 ^ clkbuf_leaf_124_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The tree was built again in a scratch session from the placed database,
+without ``-repair_clock_nets`` and without the repair_clock_nets call of
+``flow/cts_post.tcl``, and measured at the placement estimate by module and
+clock gate (SS, no derates, four threads). The spread grew instead of
+shrinking, and 239 pins broke the slew limit:
+
+==========================  ==================  ==================
+Flip-flops                  Flow's tree (r08)   No long-wire repair
+==========================  ==================  ==================
+all, earliest to latest     336 to 494 ps       338 to 523 ps
+scheduler, ungated          383 to 489 ps       383 to 517 ps
+writeback buffer entries    360 to 490 ps       363 to 505 ps
+intake entries              336 to 458 ps       361 to 509 ps
+slew misses                 none                239, to 595 ps
+==========================  ==================  ==================
+
+So the long wires themselves are the cause: the tree builder's upper levels
+leave leaf groups 150 um and more from their parent, and the repair only
+restores the edges. The tree stays as it is for this pass; a trunk that the
+project places itself, with the leaves balanced by level, is the next step.
