@@ -41,9 +41,13 @@ data, for example::
         srcs: inst:u_regfile.g_thread\[2\].u_bank_odd.u_sram.u_macro net:u_regfile.g_thread\[2\].u_bank_odd.u_sram.wdata\[231\]
         bbox = (91.3550, 144.0180) - (91.3680, 144.0360) on Layer M2
 
-The global route there had no overflow, so the crowding is at pin access:
-the gcells beside the pin edge of column B hold its 523 pins, the access
-logic of the banks and the wires that cross to the east.
+The global route there had no overflow, so the crowding is at pin access.
+The globally routed database holds 440 cells in the 12 by 12 um square
+x 70 to 82 um, y 128 to 140 um: 195 OAI22x1 and 57 OR4x1, a slice of the
+thread multiplexers, with 14 BUFx16f among them. They cover 55 um2 of the
+144, so the cell density is modest, but nearly every cell has five pins and
+the square's markers name their nets (``_041960_``, ``net29167`` and so on)
+on M2 to M5.
 
 The session ended with the router still in pass 15, so no routed database,
 GDS or sign-off report came of this run. The layout picture of the global
@@ -52,11 +56,11 @@ route database is ``images/global_route.png``.
 Next
 ----
 
-- Keep the routing demand beside the pin edges of column B lower at mid
-  height: a placement density limit (soft blockage or cell padding) in the
-  east half of channel AB from y 110 to 180 um, or a higher M2 to M4
-  adjustment there so that global route spreads the wires before the
-  detailed router meets them.
+- Spread the thread multiplexers: padding on the five-pin cells that form
+  them (OAI22x1, OR4x1) in global and detailed placement, or a density
+  limit in the east half of channel AB from y 110 to 180 um, and judge the
+  result by pin density and the router's first passes rather than by global
+  route overflow, which was already zero.
 - Run the detailed route on more threads (the machine has 15 cores) and
   with a bounded number of passes, so that a run that stalls stops with its
   database and report.
