@@ -56,11 +56,18 @@ route database is ``images/global_route.png``.
 Next
 ----
 
-- Spread the thread multiplexers: padding on the five-pin cells that form
-  them (OAI22x1, OR4x1) in global and detailed placement, or a density
-  limit in the east half of channel AB from y 110 to 180 um, and judge the
-  result by pin density and the router's first passes rather than by global
-  route overflow, which was already zero.
+- Find why that square, and not others, keeps the router's markers. Its pin
+  count alone does not single it out: counted in 6 um windows (signal pins
+  of the standard cells, by a scratch script), its nine windows hold 3,539
+  pins after global placement, about 390 each, while the densest windows of
+  the die hold up to 496 (99th percentile 468); after global route and
+  repair they hold 3,650. The wires that pass through it, between the banks'
+  pins and the crossbar, are the next suspect: read the global route's
+  usage there, not only its overflow, which was zero.
+- Levers to try once the cause is known: padding on the cells of the thread
+  multiplexers (OAI22x1, OR4x1), a density limit in the east half of channel
+  AB from y 110 to 180 um, and routability-driven global placement, which
+  ``flow/place.mk`` turns off (GPL_ROUTABILITY_DRIVEN = 0).
 - Run the detailed route on more threads (the machine has 15 cores) and
   with a bounded number of passes, so that a run that stalls stops with its
   database and report.
