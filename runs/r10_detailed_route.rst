@@ -17,7 +17,9 @@ Pass   Violations  Minutes   Pass   Violations  Minutes
 4      2,872       4.5       12     276         4.9
 5      2,142       3.0       13     238         6.3
 6      1,621       2.4       14     214         8.4
-7      1,359       2.4
+7      1,359       2.4       15     202         -
+                             16     188         -
+                             17     335         -
 =====  ==========  ========  =====  ==========  ========
 
 The router held 32 to 38 GB of memory from pass 0 on (peak 38,252 MB).
@@ -32,42 +34,57 @@ x 70 to 80 um and y 130 to 140 um, and almost all the rest between x 60 and
     290 7,13     82 9,13     70 9,14     50 7,15     45 8,17
      30 9,12     26 7,14     25 9,11     21 7,12     14 9,15
 
-That is the east half of channel AB and the west edge of column B at mid
-height, where the banks' pin edges face the channel and the crossbar's wires
-leave for column C's gap. Markers there name the banks' own pins and read
-data, for example::
+Channel AB runs from x 63 to 89 um and column B starts at x 91 um, so the
+main bin lies in the middle of the channel at mid height, next to the third
+pair of banks (y 125 to 172 um); the smaller bins at x 90 to 100 um are
+column B's pin edge. Markers there name the banks' own pins, for example::
 
     violation type: Metal Spacing
         srcs: inst:u_regfile.g_thread\[2\].u_bank_odd.u_sram.u_macro net:u_regfile.g_thread\[2\].u_bank_odd.u_sram.wdata\[231\]
         bbox = (91.3550, 144.0180) - (91.3680, 144.0360) on Layer M2
 
-The global route there had no overflow, so the crowding is at pin access.
 The globally routed database holds 440 cells in the 12 by 12 um square
-x 70 to 82 um, y 128 to 140 um: 195 OAI22x1 and 57 OR4x1, a slice of the
-thread multiplexers, with 14 BUFx16f among them. They cover 55 um2 of the
-144, so the cell density is modest, but nearly every cell has five pins and
-the square's markers name their nets (``_041960_``, ``net29167`` and so on)
-on M2 to M5.
+x 70 to 82 um, y 128 to 140 um: 195 OAI22x1, 57 OR4x1, 15 BUFx16f and
+buffers. They cover 55 um2 of the 144, so the cell density is modest; the
+square's markers name the nets of these cells (``_041960_``, ``net29167``
+and so on) on M2 to M5. Global route had no overflow there.
 
-The session ended with the router still in pass 15, so no routed database,
-GDS or sign-off report came of this run. The layout picture of the global
-route database is ``images/global_route.png``.
+The count rose again to 335 after pass 17, and the run was left to end
+with the working session, so no routed database, GDS or sign-off report came
+of it. The layout picture of the global route database is
+``images/global_route.png``.
 
 Next
 ----
 
-- Find why that square, and not others, keeps the router's markers. Its pin
-  count alone does not single it out: counted in 6 um windows (signal pins
-  of the standard cells, by a scratch script), its nine windows hold 3,539
-  pins after global placement, about 390 each, while the densest windows of
-  the die hold up to 496 (99th percentile 468); after global route and
-  repair they hold 3,650. The wires that pass through it, between the banks'
-  pins and the crossbar, are the next suspect: read the global route's
-  usage there, not only its overflow, which was zero.
-- Levers to try once the cause is known: padding on the cells of the thread
-  multiplexers (OAI22x1, OR4x1), a density limit in the east half of channel
-  AB from y 110 to 180 um, and routability-driven global placement, which
-  ``flow/place.mk`` turns off (GPL_ROUTABILITY_DRIVEN = 0).
+- What the square holds. Its pin count alone does not single it out:
+  counted in 6 um windows (signal pins of the standard cells, by a scratch
+  script), its nine windows hold 3,539 pins after global placement, about
+  390 each, while the densest windows of the die hold up to 496 (99th
+  percentile 468). Nor is it short of global capacity: a global route of
+  the same database with M2 to M4 held to 60% of their tracks (five passes,
+  scratch session) overflowed over column B as in run r08, and only 19 of
+  its 2,388 overflow fell in the square. What the square does hold is a
+  knot of the write buses' buffer trees: 15 BUFx16f repeaters from the
+  long-wire repair, each at the end of a chain that starts at a register of
+  the writeback or message-return write bus and ends on the OAI22x1 that
+  choose between the two buses for each bank::
+
+      wire35392 <- wire35393(BUFx16f) <- place31512(BUFx2) <- place31513(BUFx3) <- place31514(BUFx2)
+                <- u_scheduler.u_wb_bus.write_data[55]
+          loads place31511/A _059954_/A1 _059329_/A1
+      wire35363 <- place32671(BUFx6f) <- ... <- u_scheduler.u_mr_bus.write_data[97]
+          loads _060481_/B2 _059854_/B2 _059227_/B2 _058598_/B2 _057971_/B2 _056791_/B2
+
+  This is the fan-out of both 256-bit write buses to ten banks, which the
+  requirements name as a watch item, and its repeaters meet at mid height
+  in the channel.
+- Levers for the next run: give the write buses' distribution its own
+  structure (repeaters spread along the channel, or kept off the largest
+  buffers so that their wide pins do not cluster), padding on the bank
+  multiplexers' cells, a density limit in channel AB at mid height, and
+  routability-driven global placement, which ``flow/place.mk`` turns off
+  (GPL_ROUTABILITY_DRIVEN = 0).
 - Run the detailed route on more threads (the machine has 15 cores) and
   with a bounded number of passes, so that a run that stalls stops with its
   database and report.
