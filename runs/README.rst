@@ -42,8 +42,8 @@ r09    0a7a692  global route     -12.2     -0.059     -39.6   0         -      8
                 with repair                           ps                         routed      routed
                                                                                  globally    globally
 r10    0a7a692  detailed route,  -         -          -       0         335    -           -
-                not con-                                                after
-                verging                                                 pass 17
+                stopped in                                              after
+                pass 18                                                 pass 17
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -60,5 +60,5 @@ Records:
   to 30 um (``r08_global_route_channel.rst``)
 - r09: global route with all of M5 to M7, and its repair
   (``r09_global_route_layers.rst``)
-- r10: detailed route of run r09, which did not converge, with its markers in
+- r10: detailed route of run r09, stopped as not converging, with its markers in
   channel AB at mid height (``r10_detailed_route.rst``)

@@ -49,9 +49,9 @@ buffers. They cover 55 um2 of the 144, so the cell density is modest; the
 square's markers name the nets of these cells (``_041960_``, ``net29167``
 and so on) on M2 to M5. Global route had no overflow there.
 
-The count rose again to 335 after pass 17, and the run was left to end
-with the working session, so no routed database, GDS or sign-off report came
-of it. The layout picture of the global route database is
+The count rose again to 335 after pass 17, and the run was stopped during
+pass 18, 2 hours 43 minutes after it started, as not converging. No routed
+database, GDS or sign-off report came of it. The layout picture of the global route database is
 ``images/global_route.png``.
 
 Next
