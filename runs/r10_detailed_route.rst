@@ -78,7 +78,10 @@ Next
 
   This is the fan-out of both 256-bit write buses to ten banks, which the
   requirements name as a watch item, and its repeaters meet at mid height
-  in the channel.
+  in the channel. It is the leading suspect, not a proven cause: the design
+  has 727 BUFx16f on signal nets, the densest 20 um bin holds 30 of them
+  (x 100 to 120 um, y 220 to 240 um, where the router left no markers), and
+  the two bins around the square hold 26 and 28.
 - Levers for the next run: give the write buses' distribution its own
   structure (repeaters spread along the channel, or kept off the largest
   buffers so that their wide pins do not cluster), padding on the bank
