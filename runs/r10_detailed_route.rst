@@ -54,6 +54,18 @@ pass 18, 2 hours 43 minutes after it started, as not converging. No routed
 database, GDS or sign-off report came of it. The layout picture of the global route database is
 ``images/global_route.png``.
 
+The report of pass 15 (``5_route_drc.rpt-15.rpt``, 202 markers) shows two
+clusters left:
+
+- 115 markers at x 90.9 to 92.9 um, y 120 to 160 um: column B's pin edge
+  beside the bank of thread 2 (odd registers) at mid height, on M4 (36),
+  M6 (28) and M5 (26), naming that bank's read data (96 times), its write
+  data (59) and the macro itself (16). Over a bank only M5 to M7 are free,
+  so read data bound east leaves the pin edge upwards, into the macro
+  grid's M5 straps at a 2.7 um pitch.
+- 59 markers in the square x 70 to 80 um, y 130 to 140 um, mostly on M3
+  (31) and M5 (14), naming synthesised nets.
+
 Next
 ----
 
@@ -82,6 +94,10 @@ Next
   has 727 BUFx16f on signal nets, the densest 20 um bin holds 30 of them
   (x 100 to 120 um, y 220 to 240 um, where the router left no markers), and
   the two bins around the square hold 26 and 28.
+- At column B's pin edge: the same kind of crowding that global route
+  showed over columns A and B in run r08, now at the pins. Read the demand
+  of the bank at mid height (thread 2, odd registers), whose read data turn
+  east, against the other banks of column B, which the router cleared.
 - Levers for the next run: give the write buses' distribution its own
   structure (repeaters spread along the channel, or kept off the largest
   buffers so that their wide pins do not cluster), padding on the bank
