@@ -92,6 +92,9 @@ global_route -end_incremental
 # Route the freed nets
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend arguments -or_seed $::env(OR_SEED) }
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$arguments
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"

@@ -15,3 +15,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # repair finish and their tables show what is left; detailed route starts
 # only when the log's last table shows no overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Detailed route
+# Run r10 fell to 188 markers after 17 passes in two hours and then rose
+# again. The router stops after 20 passes, so that a run that stalls still
+# writes its routed database, and the markers left are judged by sign-off
+# and listed, or taken up by the routed ECO.
+export DETAILED_ROUTE_END_ITERATION = 20
