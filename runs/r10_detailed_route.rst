@@ -104,6 +104,8 @@ Next
   multiplexers' cells, a density limit in channel AB at mid height, and
   routability-driven global placement, which ``flow/place.mk`` turns off
   (GPL_ROUTABILITY_DRIVEN = 0).
-- Run the detailed route on more threads (the machine has 15 cores) and
-  with a bounded number of passes, so that a run that stalls stops with its
-  database and report.
+- The route stage and the routed ECO now stop the router after 20 passes
+  (``flow/route.mk``), so that a run that stalls still writes its routed
+  database for sign-off to judge. The router held up to 38 GB on eight
+  threads, which leaves little room to give it more threads on this
+  machine's 47 GB.
