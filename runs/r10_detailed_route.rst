@@ -61,8 +61,7 @@ clusters left:
   beside the bank of thread 2 (odd registers) at mid height, on M4 (36),
   M6 (28) and M5 (26), naming that bank's read data (96 times), its write
   data (59) and the macro itself (16). Over a bank only M5 to M7 are free,
-  so read data bound east leaves the pin edge upwards, into the macro
-  grid's M5 straps at a 2.7 um pitch.
+  and the macro grid's M5 straps stand at a 2.7 um pitch there.
 - 59 markers in the square x 70 to 80 um, y 130 to 140 um, mostly on M3
   (31) and M5 (14), naming synthesised nets.
 
@@ -95,9 +94,14 @@ Next
   (x 100 to 120 um, y 220 to 240 um, where the router left no markers), and
   the two bins around the square hold 26 and 28.
 - At column B's pin edge: the same kind of crowding that global route
-  showed over columns A and B in run r08, now at the pins. Read the demand
-  of the bank at mid height (thread 2, odd registers), whose read data turn
-  east, against the other banks of column B, which the router cleared.
+  showed over columns A and B in run r08, now at the pins. Where the read
+  data go does not single out the bank at mid height: counted on the
+  globally routed database, no load of any column-B bank's read data lies
+  east of column B (x over 125 um); thread 2's odd bank has 398 of its 512
+  loads in channel AB and 114 in the gaps of column B, against 266 to 408
+  and 104 to 246 for the other four. The wires of the column-C banks
+  (threads 5 and 6), 76 to 220 of whose read-data loads lie in channel AB,
+  cross column B on M6 and are the next thing to count at that edge.
 - Levers for the next run: give the write buses' distribution its own
   structure (repeaters spread along the channel, or kept off the largest
   buffers so that their wide pins do not cluster), padding on the bank
