@@ -101,7 +101,9 @@ Next
   loads in channel AB and 114 in the gaps of column B, against 266 to 408
   and 104 to 246 for the other four. The wires of the column-C banks
   (threads 5 and 6), 76 to 220 of whose read-data loads lie in channel AB,
-  cross column B on M6 and are the next thing to count at that edge.
+  cross column B on M6, but they do not single it out either: of the 516
+  such loads, 245 lie at y 60 to 120 um and 128 at y 180 to 200 um, and only
+  38 at y 120 to 160 um, beside the stalled edge.
 - Levers for the next run: give the write buses' distribution its own
   structure (repeaters spread along the channel, or kept off the largest
   buffers so that their wide pins do not cluster), padding on the bank
