@@ -1,0 +1,101 @@
+r12 clock gates and the hold repair at global route
+===================================================
+
+Run r09's global route stage spent 70 minutes in hold repair and stopped at
+-39.6 ps, on scan inputs of the intake queue. This record follows that path
+back into the clock tree and tries two changes to the tree in scratch
+sessions of the clock tree stage (commit 5966ae3, four threads, placed
+database of run r08). Neither change went into the flow.
+
+The worst hold path
+-------------------
+
+Timed at FF on run r09's database with global-route parasitics, the worst
+hold endpoint is a scan input of the queue, launched by the flip-flop before
+it in its chain::
+
+    Startpoint: u_intake.queue_inst[359]$_DFF_P_
+    Endpoint: u_intake.queue_inst[267]$_DFF_P_
+    Fanout    Cap   Slew  Delay   Time   Description
+        11   51.0   12.8   16.9  278.8 ^ clkbuf_3_6_0_u_intake.g_entry[2].entry_clk/Y
+               314.6  104.3  383.1 ^ u_intake.queue_inst[267]$_DFF_P_/CLK
+                             -38.6   slack (VIOLATED)
+
+The capture clock reaches the flip-flop over 104 ps of wire with a slew of
+315 ps. The launch side is no better placed: its leaf net, driven by a
+repeater of the long-wire repair at (21.1, 158.4) um, clocks eight
+flip-flops of the queue from x 24 to 53 um and y 57 to 144 um. Each
+hold buffer adds about 12 ps at FF, and the repair gave up after 2,650
+passes with the slack unchanged.
+
+The tree builder clusters the sinks of a clock net only when the net has 200
+sinks or more (``min_clustering_sinks_`` in the tree builder's source). Each
+of the 14 queue entries has a clock gate of its own with 84 flip-flops, spread
+over x 23 to 85 um and y 11 to 243 um, so these nets get an H-tree whose
+leaves take up to 15 sinks by count rather than by distance. The log shows it
+for every entry::
+
+    [INFO CTS-0098] Clock net "u_intake.g_entry\[2\].entry_clk"
+    [INFO CTS-0099]  Sinks 90
+    [INFO CTS-0100]  Leaf buffers 0
+    [INFO CTS-0101]  Average sink wire length 178.52 um
+
+The other gated nets (write-back and message-return buffer entries, operand
+and window registers) have 290 to 512 sinks and are clustered.
+
+Clock gate positions
+--------------------
+
+After detailed placement the clock gates stand by their enable logic, far
+from their flip-flops: the write-back buffer's gates at the top of
+channel AB (83, 290) um against a sink centre of (168, 160) um, the operand
+gate at (112, 56) against (188, 145). The first probe moved every gate to
+the centre of its flip-flops before the tree was built. The tree builder
+places the gates again itself (the write-back buffer's end at about
+(127, 148) um either way), and the probe's tree had the same arrival at
+every flip-flop to 0.1 ps and the same 11,306 hold buffers. The gates'
+placement is therefore not a lever.
+
+Leaf buffers for the queue entries
+----------------------------------
+
+The second probe split the flip-flops of each clock net under 200 sinks into
+groups of at most 12 within 25 um (half perimeter) and gave each group a
+BUFx4 leaf buffer before the tree was built: 342 buffers for the 14 queue
+entries. The start of hold repair after the tree compares as follows.
+
+=========================  ===========  ===========
+Clock tree stage           Flow         Probe
+=========================  ===========  ===========
+hold endpoints failing     6,017        6,375
+worst hold slack           -129.5 ps    -141.1 ps
+total hold slack           -97.0 ns     -125.0 ns
+setup after repair         +1.1 ps      -3.0 ps
+=========================  ===========  ===========
+
+The queue entries' branches gained a buffer level that no other branch has,
+and the tree builder does not balance the separate gated nets against each
+other, so the skew grew. The probe was stopped during hold repair and the
+change rejected.
+
+Port registers
+--------------
+
+The sign-off clock check asks that registers on port paths be clocked near
+their mean arrival. On the clock tree database of the flow (placement
+parasitics, the later of the two corners), by a scratch script:
+
+=====================  =========  ========  =========  ========
+Registers              Count      Min (ps)  Mean (ps)  Max (ps)
+=====================  =========  ========  =========  ========
+after an input port    733        384.4     426.7      462.4
+before an output port  309        397.8     414.8      443.7
+=====================  =========  ========  =========  ========
+
+Next
+----
+
+The queue entries need clusters by distance that the builder then balances
+against the rest of the tree. The builder has no setting that lowers its
+200-sink threshold, so this needs the project's own tree script for these
+nets, with the builder's insertion delays as targets. It has not been tried.
