@@ -134,13 +134,10 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 # Routed ECO
 # The last violations are repaired on the routed database, and the stages
 # after it read the result.
-# Stop the ECO's detailed route after fewer passes. It reroutes only the nets
-# that the repair touched and the places that the route stage left dirty.
-ECO_ROUTE_PASSES := 8
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	@echo "== routed ECO"
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
 

@@ -8,109 +8,100 @@ set block [ord::get_db_block]
 # Extract the routed wires
 # The same rules as the final report. The file is read once for each corner:
 # read once for both, the fast corner's hold came out a few ps off.
-proc read_routed_parasitics {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-    }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-read_routed_parasitics 5_4_eco_before
 
 # Measure what is left
 proc slack_ps {side corner} {
     return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
-set before [dict create]
-foreach corner {slow fast} {
-    foreach side {max min} {
-        dict set before $corner $side [slack_ps $side $corner]
-        puts [format "eco: before, %s %s slack %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [dict get $before $corner $side]]
+proc report_slacks {label} {
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            puts [format "eco: %s, %s %s slack %.1f ps" $label $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] [slack_ps $side $corner]]
+        }
     }
 }
-set worst_setup [expr {min([dict get $before slow max], [dict get $before fast max])}]
-set worst_hold [expr {min([dict get $before slow min], [dict get $before fast min])}]
+report_slacks before
+set hold_before [expr {min([slack_ps min slow], [slack_ps min fast])}]
 
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-    puts "eco: no violation left, the database is written unchanged"
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    exit
-}
-
-# Record every instance before the repair
-set placed [dict create]
+# Count the SLVT cells
+# Counted as the placement check counts them, against the cap of the
+# technology set-up.
+source [file join $::env(TECH_DIR) vt.tcl]
+set slvt_cap [expr {$slvt_cap_pct / 100.0}]
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+puts [format "eco: %d of %d standard cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-# Repair at zero margin
-# Fill cells come out first so that new and resized cells find room.
-global_route -start_incremental
-remove_fillers
-if {$worst_hold < 0} {
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 2
-}
-if {$worst_setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-}
+# Swap setup paths to SLVT
+# The kit's LVT, RVT and SLVT cells differ only in their implant layers, so a
+# swap leaves every pin and wire where it is and the extracted parasitics
+# stay true. Cells whose pins have less than 20 ps of hold slack are left
+# alone, because a faster cell there would open a hold miss.
+set swapped 0
+for {set round 1} {$round <= 5} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 500 -endpoint_path_count 1]
+    if {[llength $paths] == 0} break
+    set round_swaps 0
 
-# Legalise only what changed
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Free the wires of every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+    # Pick the cells first
+    # The paths are gone once timing updates, so their pins are taken before
+    # any slack is asked for.
+    set path_pins [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} continue
+            dict set path_pins [get_full_name $pin] 1
+        }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# Route the freed nets
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend arguments -or_seed $::env(OR_SEED) }
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-    error "eco: nets are left unrouted"
-}
-
-# Fill and connect again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Measure again
-read_routed_parasitics 5_4_eco_after
-foreach corner {slow fast} {
-    foreach side {max min} {
-        puts [format "eco: after, %s %s slack %.1f ps (was %.1f)" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-            [slack_ps $side $corner] [dict get $before $corner $side]]
+    set picks [dict create]
+    foreach pin_name [dict keys $path_pins] {
+        set pin [get_pins $pin_name]
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        set name [[$db_inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} continue
+        set master [[ord::get_db] findMaster $faster]
+        if {$master eq "NULL"} continue
+        set hold_margin [get_property $pin slack_min]
+        if {$hold_margin ne "INF" && [sta::time_ui_sta $hold_margin] < 20e-12} continue
+        dict set picks [$db_inst getName] [list $db_inst $master]
     }
+    dict for {name pick} $picks {
+        if {$slvt + 1 > $slvt_cap * $cells} break
+        lassign $pick db_inst master
+        $db_inst swapMaster $master
+        incr slvt
+        incr round_swaps
+    }
+    puts [format "eco: round %d, %d paths, %d cells swapped to SLVT, setup slack %.1f ps" \
+        $round [llength $paths] $round_swaps [slack_ps max slow]]
+    incr swapped $round_swaps
+    if {$round_swaps == 0} break
+}
+puts [format "eco: %d cells swapped, %d of %d standard cells now SLVT (%.1f%%)" \
+    $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Check that no hold was lost
+set hold_after [expr {min([slack_ps min slow], [slack_ps min fast])}]
+if {$hold_after < $hold_before - 0.05} {
+    error [format "eco: the swaps made hold worse, %.1f ps against %.1f ps" $hold_after $hold_before]
+}
+report_slacks after
+if {$hold_after < 0} {
+    puts "eco: hold misses need new cells and wiring, which this stage does not make"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
