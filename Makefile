@@ -39,7 +39,7 @@ PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl scripts/grt_snapshot.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 
 .PHONY: all tech synth floorplan global_place place cts grt route eco final check test-check \
 	four-state test-four-state scan-shift test-scan-shift handoff signoff own-checks \
@@ -137,6 +137,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	@echo "== routed ECO"
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc

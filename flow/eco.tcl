@@ -5,12 +5,10 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The same rules as the final report. The file is read once for each corner:
-# read once for both, the fast corner's hold came out a few ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# Parasitics of the routed wires
+# Extracted by flow/eco_extract.tcl with the same rules as the final report.
+# The file is read once for each corner: read once for both, the fast
+# corner's hold came out a few ps off.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
