@@ -62,6 +62,7 @@ Records:
   (``r09_global_route_layers.rst``)
 - r10: detailed route of run r09, stopped as not converging, with its markers in
   channel AB at mid height (``r10_detailed_route.rst``)
-- r12: the worst hold path at global route traced to the queue entries'
-  unclustered clock nets, and two clock tree probes
+- r12: the hold repair traced to the queue entries' unclustered clock nets
+  and to scan chains that cross clock gates; three clock tree probes and the
+  scan order by clock net, which halves the hold repair at the tree
   (``r12_clock_gate_probes.rst``)

@@ -1,11 +1,12 @@
-r12 clock gates and the hold repair at global route
-===================================================
+r12 hold repair, clock gates and scan order
+===========================================
 
 Run r09's global route stage spent 70 minutes in hold repair and stopped at
 -39.6 ps, on scan inputs of the intake queue. This record follows that path
-back into the clock tree and tries two changes to the tree in scratch
-sessions of the clock tree stage (commit 5966ae3, four threads, placed
-database of run r08). Neither change went into the flow.
+back into the clock tree and tries four changes in scratch sessions
+(commit 5966ae3, four threads): three to the clock tree, run from the placed
+database of run r08, and one to the scan order, run from global placement.
+Only the scan order is taken into the flow.
 
 The worst hold path
 -------------------
@@ -78,6 +79,51 @@ and the tree builder does not balance the separate gated nets against each
 other, so the skew grew. The probe was stopped during hold repair and the
 change rejected.
 
+Clock gate copies
+-----------------
+
+The third probe gave each of the queue entries' gates a copy for every group
+of at most 20 flip-flops within 40 um, placed at the group's centre, so that
+each gate drives its group directly (262 copies). The tree builder then saw
+288 gates on the clock root. Hold repair after the tree started from 6,078
+failing endpoints, -151.6 ps and -100.0 ns, again no better than the flow,
+and the probe was stopped. In the flow and in every probe the worst endpoint at
+the start of hold repair is a scan input of the writeback buffer or of the
+scheduler's write-bus registers, which the queue entries do not clock.
+
+Scan order
+----------
+
+Of the hold buffers in run r09's global route database, 3,956 chains of
+buffers end on a scan input (SI), 1,041 on a flip-flop's D pin, and about
+3,200 on logic inputs, by a scratch count of where each chain of hold
+buffers ends. The chains were stitched by place alone, so that neighbours
+under different clock gates, or under a gate and the free tree, follow each
+other in a chain and are clocked up to 100 ps apart, while the path from QN to
+SI is about 40 ps.
+
+The fourth probe stitched each band of the chains clock net by clock net
+(the nets as global placement leaves them, one per clock gate and one for the
+free tree), from west to east by each net's mean position, snaking through
+each net's flip-flops as before. The flow was run from global placement
+through the clock tree.
+
+=========================  ===========  ===========
+Clock tree stage           Flow         Scan order
+=========================  ===========  ===========
+hold endpoints failing     6,017        3,065
+worst hold slack           -129.5 ps    -109.3 ps
+total hold slack           -97.0 ns     -43.6 ns
+hold buffers inserted      11,306       7,122
+area added by hold repair  3.5%         1.7%
+setup after repair         +1.1 ps      -8.8 ps
+=========================  ===========  ===========
+
+The setup figure moved with the placement repair, on scoreboard registers
+that the scan order does not touch, and is left to the repair at global
+route. The change went into ``flow/scan_stitch.tcl`` after run r11, whose
+database was stitched the old way.
+
 Port registers
 --------------
 
@@ -95,7 +141,9 @@ before an output port  309        397.8     414.8      443.7
 Next
 ----
 
-The queue entries need clusters by distance that the builder then balances
-against the rest of the tree. The builder has no setting that lowers its
-200-sink threshold, so this needs the project's own tree script for these
-nets, with the builder's insertion delays as targets. It has not been tried.
+The next full run takes the new scan order from global placement on. The
+queue entries' long leaf nets remain, and with them clock slews near 300 ps at
+FF. They need clusters by distance that the builder then balances against the
+rest of the tree. The builder has no setting that lowers its 200-sink
+threshold, so this needs the project's own tree script for these nets, with
+the builder's insertion delays as targets. It has not been tried.
