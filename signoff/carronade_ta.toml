@@ -2,6 +2,9 @@
 include = "signoff/carronade_ta.limits.toml"
 design = "design.json"
 
+# 85,000 cells and 14 macros flat: each tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/carronade_ta/results/asap7/carronade_ta/base/1_2_yosys.v"
 odb = "build/carronade_ta/results/asap7/carronade_ta/base/6_final.odb"
