@@ -44,6 +44,9 @@ r09    0a7a692  global route     -12.2     -0.059     -39.6   0         -      8
 r10    0a7a692  detailed route,  -         -          -       0         335    -           -
                 stopped in                                              after
                 pass 18                                                 pass 17
+r11    0a7a692  sign-off, after  -75.5     -1.21      -31.9   0         167    84,786      10,609
+       7e59114  21 passes and                         ps                router
+                SLVT swap ECO                         at FF
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -62,6 +65,8 @@ Records:
   (``r09_global_route_layers.rst``)
 - r10: detailed route of run r09, stopped as not converging, with its markers in
   channel AB at mid height (``r10_detailed_route.rst``)
+- r11: detailed route of run r09 stopped after 21 passes, the SLVT swap ECO,
+  GDS and the first whole sign-off run (``r11_first_signoff.rst``)
 - r12: the hold repair traced to the queue entries' unclustered clock nets
   and to scan chains that cross clock gates; three clock tree probes and the
   scan order by clock net, which halves the hold repair at the tree

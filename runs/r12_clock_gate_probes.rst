@@ -6,7 +6,7 @@ Run r09's global route stage spent 70 minutes in hold repair and stopped at
 back into the clock tree and tries four changes in scratch sessions
 (commit 5966ae3, four threads): three to the clock tree, run from the placed
 database of run r08, and one to the scan order, run from global placement.
-Only the scan order is taken into the flow.
+Only the scan order is kept, for the next full run.
 
 The worst hold path
 -------------------
@@ -121,8 +121,8 @@ setup after repair         +1.1 ps      -8.8 ps
 
 The setup figure moved with the placement repair, on scoreboard registers
 that the scan order does not touch, and is left to the repair at global
-route. The change went into ``flow/scan_stitch.tcl`` after run r11, whose
-database was stitched the old way.
+route. The change is not yet in ``flow/scan_stitch.tcl``: it changes the placed
+database that CI checks, and lands with the next full run.
 
 Port registers
 --------------
@@ -141,7 +141,7 @@ before an output port  309        397.8     414.8      443.7
 Next
 ----
 
-The next full run takes the new scan order from global placement on. The
+The next full run is to take the new scan order from global placement on. The
 queue entries' long leaf nets remain, and with them clock slews near 300 ps at
 FF. They need clusters by distance that the builder then balances against the
 rest of the tree. The builder has no setting that lowers its 200-sink
