@@ -2,9 +2,14 @@
 
 # Eight chains run from scan_in[i] to scan_out[i], both on the west edge. The
 # flops are split into eight bands of equal count by height. In each band the
-# chain goes east through the upper half and comes back west through the lower
-# half, snaking through columns of 10 um. SDFH has only QN, so every stage
-# inverts, and scan test must allow for it.
+# flops are taken clock net by clock net, from west to east by the nets' mean
+# position, and each net's flops are snaked through columns of 10 um. SDFH
+# has only QN, so every stage inverts, and scan test must allow for it.
+#
+# Flops of one clock gate share branches of the tree, while neighbours under
+# different gates can be clocked 100 ps apart. Chains that crossed gates at
+# every step needed 11,306 hold buffers after the tree; taken net by net they
+# needed 7,122 (record r12).
 set chains 8
 set column_width 10.0
 
@@ -74,8 +79,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set band [lrange $flops $first $last]
-    set middle [expr {[llength $band] / 2}]
-    set order [concat [snake [lrange $band $middle end] $column_width 0] [snake [lrange $band 0 [expr {$middle - 1}]] $column_width 1]]
+
+    # Group the band's flops by clock net
+    set groups [dict create]
+    foreach flop $band {
+        set clock_net [[[lindex $flop 0] findITerm CLK] getNet]
+        dict lappend groups [$clock_net getName] $flop
+    }
+    set keyed {}
+    dict for {name members} $groups {
+        set sum 0.0
+        foreach flop $members { set sum [expr {$sum + [lindex $flop 1]}] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend order {*}[snake [lindex $entry 1] $column_width 0]
+    }
 
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $order {

@@ -69,5 +69,6 @@ Records:
   GDS and the first whole sign-off run (``r11_first_signoff.rst``)
 - r12: the hold repair traced to the queue entries' unclustered clock nets
   and to scan chains that cross clock gates; three clock tree probes and the
-  scan order by clock net, which halves the hold repair at the tree
+  scan order by clock net, which meets hold at global route with a fifth of
+  the hold buffers
   (``r12_clock_gate_probes.rst``)

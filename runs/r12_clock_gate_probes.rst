@@ -6,7 +6,7 @@ Run r09's global route stage spent 70 minutes in hold repair and stopped at
 back into the clock tree and tries four changes in scratch sessions
 (commit 5966ae3, four threads): three to the clock tree, run from the placed
 database of run r08, and one to the scan order, run from global placement.
-Only the scan order is kept, for the next full run.
+Only the scan order is taken into the flow.
 
 The worst hold path
 -------------------
@@ -121,8 +121,22 @@ setup after repair         +1.1 ps      -8.8 ps
 
 The setup figure moved with the placement repair, on scoreboard registers
 that the scan order does not touch, and is left to the repair at global
-route. The change is not yet in ``flow/scan_stitch.tcl``: it changes the placed
-database that CI checks, and lands with the next full run.
+route. The probe was then taken through global route with the flow's settings:
+
+=========================  ===========  ===========
+Global route stage         Run r09      Scan order
+=========================  ===========  ===========
+overflow                   0            0
+setup after repair         -12.2 ps     +16.6 ps
+hold after repair          -39.6 ps     +10.0 ps
+hold buffers inserted      9,686        2,042
+stage time                 97 min       61 min
+wire                       1,923,884 um 1,937,182 um
+=========================  ===========  ===========
+
+Hold repair met its 10 ps margin without RSZ-0064. The scan order went into
+``flow/scan_stitch.tcl`` after run r11, whose database was stitched the old
+way.
 
 Port registers
 --------------
@@ -141,7 +155,7 @@ before an output port  309        397.8     414.8      443.7
 Next
 ----
 
-The next full run is to take the new scan order from global placement on. The
+The scan order is in the flow from global placement on. The
 queue entries' long leaf nets remain, and with them clock slews near 300 ps at
 FF. They need clusters by distance that the builder then balances against the
 rest of the tree. The builder has no setting that lowers its 200-sink
