@@ -43,9 +43,10 @@ r09    0a7a692  global route     -12.2     -0.059     -39.6   0         -      8
                                                                                  globally    globally
 r10    0a7a692  detailed route,  -         -          -       0         335    -           -
                 stopped in                                              after
-                pass 18                                                 pass 17
+                pass 18                                                 pass
+                                                                        17
 r11    0a7a692  sign-off, after  -75.5     -1.21      -31.9   0         167    84,786      10,609
-       7e59114  21 passes and                         ps                router
+       7e59114  21 passes and                         ps
                 SLVT swap ECO                         at FF
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 

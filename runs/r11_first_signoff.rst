@@ -1,5 +1,5 @@
 r11 detailed route, routed ECO, GDS and the first whole sign-off run
-===================================================================
+====================================================================
 
 Run r09's global route database (commit 0a7a692) was taken through
 ``make route``, ``make eco`` and ``make final`` and then through the whole

@@ -123,16 +123,16 @@ The setup figure moved with the placement repair, on scoreboard registers
 that the scan order does not touch, and is left to the repair at global
 route. The probe was then taken through global route with the flow's settings:
 
-=========================  ===========  ===========
-Global route stage         Run r09      Scan order
-=========================  ===========  ===========
-overflow                   0            0
-setup after repair         -12.2 ps     +16.6 ps
-hold after repair          -39.6 ps     +10.0 ps
-hold buffers inserted      9,686        2,042
-stage time                 97 min       61 min
-wire                       1,923,884 um 1,937,182 um
-=========================  ===========  ===========
+=========================  =============  =============
+Global route stage         Run r09        Scan order
+=========================  =============  =============
+overflow                   0              0
+setup after repair         -12.2 ps       +16.6 ps
+hold after repair          -39.6 ps       +10.0 ps
+hold buffers inserted      9,686          2,042
+stage time                 97 min         61 min
+wire                       1,923,884 um   1,937,182 um
+=========================  =============  =============
 
 Hold repair met its 10 ps margin without RSZ-0064. The scan order went into
 ``flow/scan_stitch.tcl`` after run r11, whose database was stitched the old
