@@ -240,8 +240,11 @@ handoff: $(RESULTS)/6_final.odb
 	HANDOFF_DIR=$(WORK)/handoff scripts/handoff_views.sh $(ORFS)
 
 # Sign-off checks of the function: lock, design, bench, coverage and mutants
+# One core: with four, a bench compile beside the flow once failed on a
+# precompiled header that another job had not finished writing. They run beside
+# the flow in CI, so the wall time stays the flow's.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 1 \
 		--out build/signoff/function
 
 # Whole sign-off
