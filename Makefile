@@ -206,12 +206,15 @@ stage-margin:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/stage_margin.tcl RUN_LOG_NAME_STEM=stage_margin
 test-stage-margin:
 	tests/cases/margin_raised_slack/run.sh
+# Both corners are reported before the target fails on either.
 clock-report:
+	failed=""; \
 	for corner in slow fast; do \
 		CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner \
 		CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND) CLOCK_REPORT=$(ROOT)/runs/clock_$$corner.txt \
-		$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner || exit 1; \
-	done
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner || failed="$$failed $$corner"; \
+	done; \
+	test -z "$$failed" || { echo "clock-report: failed at$$failed"; exit 1; }
 test-clock-report:
 	tests/cases/clock_no_tree/run.sh
 	tests/cases/clock_tight_bound/run.sh
@@ -253,7 +256,7 @@ function:
 # own checks are both reported before the target fails on either.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: $(RESULTS)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --record --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status
 	$(MAKE) --no-print-directory handoff
 	@echo "signoff: sign-off command exit $$(cat $(WORK)/signoff.status), own checks exit $$(cat $(WORK)/own_checks.status)"

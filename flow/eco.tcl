@@ -26,7 +26,15 @@ proc report_slacks {label} {
     }
 }
 report_slacks before
-set hold_before [expr {min([slack_ps min slow], [slack_ps min fast])}]
+set hold_before [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
+
+# Tell whether hold got worse at either corner
+proc hold_lost {reference tolerance} {
+    foreach corner {slow fast} {
+        if {[slack_ps min $corner] < [dict get $reference $corner] - $tolerance} { return 1 }
+    }
+    return 0
+}
 
 # Count the SLVT cells
 # Counted as the placement check counts them, against the cap of the
@@ -47,13 +55,18 @@ puts [format "eco: %d of %d standard cells are SLVT (%.1f%%)" $slvt $cells [expr
 # The kit's LVT, RVT and SLVT cells differ only in their implant layers, so a
 # swap leaves every pin and wire where it is and the extracted parasitics
 # stay true. Cells whose pins have less than 20 ps of hold slack are left
-# alone, because a faster cell there would open a hold miss.
+# alone, because a faster cell there would open a hold miss. Flip-flops and
+# clock gates stay as they are: their hold risk lies on the paths that they
+# launch or clock, which the pin's own slack does not show. In run r11,
+# which swapped both, slow-corner hold went from -14.9 to -26.7 ps while the
+# check below compared only the worse of the two corners.
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
         -group_path_count 500 -endpoint_path_count 1]
     if {[llength $paths] == 0} break
-    set round_swaps 0
+    set round_swaps {}
+    set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
 
     # Pick the cells first
     # The paths are gone once timing updates, so their pins are taken before
@@ -71,35 +84,47 @@ for {set round 1} {$round <= 5} {incr round} {
         set pin [get_pins $pin_name]
         set db_inst [sta::sta_to_db_inst [$pin instance]]
         set name [[$db_inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $name]} continue
         if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} continue
         set master [[ord::get_db] findMaster $faster]
         if {$master eq "NULL"} continue
         set hold_margin [get_property $pin slack_min]
-        if {$hold_margin ne "INF" && [sta::time_ui_sta $hold_margin] < 20e-12} continue
+        if {$hold_margin eq "INF" || [sta::time_ui_sta $hold_margin] < 20e-12} continue
         dict set picks [$db_inst getName] [list $db_inst $master]
     }
     dict for {name pick} $picks {
         if {$slvt + 1 > $slvt_cap * $cells} break
         lassign $pick db_inst master
+        lappend round_swaps [list $db_inst [$db_inst getMaster]]
         $db_inst swapMaster $master
         incr slvt
-        incr round_swaps
+    }
+
+    # Take back a round that cost hold at either corner
+    if {[hold_lost $round_hold 0.05]} {
+        foreach swap $round_swaps {
+            lassign $swap db_inst master
+            $db_inst swapMaster $master
+            incr slvt -1
+        }
+        puts [format "eco: round %d cost hold, %d swaps taken back" $round [llength $round_swaps]]
+        break
     }
     puts [format "eco: round %d, %d paths, %d cells swapped to SLVT, setup slack %.1f ps" \
-        $round [llength $paths] $round_swaps [slack_ps max slow]]
-    incr swapped $round_swaps
-    if {$round_swaps == 0} break
+        $round [llength $paths] [llength $round_swaps] [slack_ps max slow]]
+    incr swapped [llength $round_swaps]
+    if {[llength $round_swaps] == 0} break
 }
 puts [format "eco: %d cells swapped, %d of %d standard cells now SLVT (%.1f%%)" \
     $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # Check that no hold was lost
-set hold_after [expr {min([slack_ps min slow], [slack_ps min fast])}]
-if {$hold_after < $hold_before - 0.05} {
-    error [format "eco: the swaps made hold worse, %.1f ps against %.1f ps" $hold_after $hold_before]
+# Each round may lose up to 0.05 ps, so five may lose 0.25.
+if {[hold_lost $hold_before 0.25]} {
+    error "eco: the swaps made hold worse at a corner"
 }
 report_slacks after
-if {$hold_after < 0} {
+if {min([slack_ps min slow], [slack_ps min fast]) < 0} {
     puts "eco: hold misses need new cells and wiring, which this stage does not make"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

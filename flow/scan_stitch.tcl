@@ -61,7 +61,11 @@ proc drive_port {block bterm net} {
                 if {[$iterm isOutputSignal]} { $iterm disconnect }
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_[$bterm getName]"]
+        # Name the buffer without brackets
+        # With the port's bracketed name, power analysis matched the buffer's
+        # extracted parasitics to no instance (STA-1648) and stopped.
+        set name "scan_out_buffer_[string map {\[ _ \] {}} [$bterm getName]]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net
         set box [lindex [$bterm getBPins] 0]

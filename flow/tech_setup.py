@@ -109,6 +109,17 @@ def extraction_rc(rules_path, layer):
     return resistance, capacitance
 
 
+# Raise the signal layers' R and C
+# Extraction of run r11 read, on routed nets over 20 um, a wire capacitance
+# 19.5% and a wire delay 25.8% above the global-route estimate from the
+# platform's values (medians of the signed error). Wire capacitance is scaled
+# by 1 / 0.805, and resistance by 1.10 for the rest of the delay, on every
+# routed signal layer alike. Both only add margin.
+WIRE_C_SCALE = 1.24
+WIRE_R_SCALE = 1.10
+SCALED_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
+
+
 def write_layer_rc(path, platform, rules):
     layers, vias, wire = platform_layer_rc(os.path.join(platform, "setRC.tcl"))
     for name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
@@ -116,9 +127,13 @@ def write_layer_rc(path, platform, rules):
             fail(f"{name} is missing from the platform's setRC.tcl")
     with open(path, "w") as out:
         out.write("# Layer RC, written by flow/tech_setup.py\n\n")
-        out.write("# Set signal layers from the platform's correlated values\n")
+        out.write("# Set signal layers from the platform's values\n")
+        out.write(f"# M2 to M7 scaled by {WIRE_R_SCALE} in R and {WIRE_C_SCALE} in C to match extraction.\n")
         for name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
             resistance, capacitance = layers[name]
+            if name in SCALED_LAYERS:
+                resistance *= WIRE_R_SCALE
+                capacitance *= WIRE_C_SCALE
             out.write(f"set_layer_rc -layer {name} -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n")
         out.write("\n# Set supply layers from the extraction rules\n")
         out.write("# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).\n")
@@ -130,6 +145,8 @@ def write_layer_rc(path, platform, rules):
             out.write(f"set_layer_rc -via {name} -resistance {vias[name]:.6g}\n")
         out.write("\n# Set estimates for unrouted wires\n")
         resistance, capacitance = wire["signal"]
+        resistance *= WIRE_R_SCALE
+        capacitance *= WIRE_C_SCALE
         out.write(f"set_wire_rc -signal -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n")
         out.write("# The clock is routed on M5 and up. The platform's blend (51 ohm/um) overstates its delay.\n")
         out.write("set_wire_rc -clock -layer M5\n")
@@ -210,7 +227,7 @@ def main():
 
     # Write per-layer R and C
     write_layer_rc(os.path.join(args.out, "layer_rc.tcl"), platform, rules)
-    log("layer RC: M1 to M7 from setRC.tcl, M8 and M9 from rcx_patterns.rules")
+    log("layer RC: M1 to M7 from setRC.tcl, M2 to M7 scaled, M8 and M9 from rcx_patterns.rules")
 
     # Write per-stage margins
     margins = write_margins(os.path.join(args.out, "margins.mk"), args.period)

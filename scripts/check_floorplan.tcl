@@ -425,9 +425,19 @@ section layers {
         }
         set wire [$net getWire]
         if {!$supply && $wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_signal }
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                    set layer [[$decoder getTechVia] getTopLayer]
+                } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+                    set layer [[$decoder getVia] getTopLayer]
+                } else {
+                    set layer [$decoder getLayer]
+                }
+                if {[$layer getRoutingLevel] > $top_level} { incr high_signal }
             }
+            odb::delete_dbWireDecoder $decoder
         }
         foreach bterm [$net getBTerms] {
             foreach bpin [$bterm getBPins] {
