@@ -62,11 +62,11 @@ puts [format "eco: %d of %d standard cells are SLVT (%.1f%%)" $slvt $cells [expr
 # check below compared only the worse of the two corners.
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
+    set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
+    set round_swaps {}
     set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
         -group_path_count 500 -endpoint_path_count 1]
     if {[llength $paths] == 0} break
-    set round_swaps {}
-    set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
 
     # Pick the cells first
     # The paths are gone once timing updates, so their pins are taken before

@@ -414,6 +414,7 @@ section layers {
     set high_signal 0
     set low_supply 0
     set supply_pins {}
+    set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
         set supply [expr {[$net getSigType] in {POWER GROUND}}]
         foreach swire [$net getSWires] {
@@ -425,7 +426,6 @@ section layers {
         }
         set wire [$net getWire]
         if {!$supply && $wire ne "NULL"} {
-            set decoder [odb::dbWireDecoder]
             $decoder begin $wire
             while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
                 if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
@@ -437,7 +437,6 @@ section layers {
                 }
                 if {[$layer getRoutingLevel] > $top_level} { incr high_signal }
             }
-            odb::delete_dbWireDecoder $decoder
         }
         foreach bterm [$net getBTerms] {
             foreach bpin [$bterm getBPins] {
