@@ -43,7 +43,7 @@ ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 
 .PHONY: all tech synth floorplan global_place place cts grt route eco final check test-check \
 	four-state test-four-state scan-shift test-scan-shift handoff signoff own-checks \
-	check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
+	check-final test-check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
 	test-stage-margin clock-report test-clock-report \
 	pin_order ci function early picture clean FORCE
 all: place
@@ -191,6 +191,9 @@ SNAPSHOT := $(WORK)/grt_snapshot
 CLOCK_SKEW_BOUND ?= 150
 check-final:
 	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL_ODB)
+# The check must fail on a final database with a signal net moved onto M8
+test-check-final:
+	FINAL_ODB=$(FINAL_ODB) tests/cases/signal_above_m7/run.sh $(MAKE) BUILD=$(BUILD)
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB)
 rc-correlation:
@@ -223,7 +226,7 @@ test-clock-report:
 # The project's own checks
 # Each check and each of its failing cases runs even when another has failed,
 # with its output in build/carronade_ta/checks, and the target fails if any did.
-OWN_CHECKS = four-state test-four-state check-final test-check scan-shift-final test-scan-shift \
+OWN_CHECKS = four-state test-four-state check-final test-check-final test-check scan-shift-final test-scan-shift \
 	rc-correlation test-rc-correlation stage-margin test-stage-margin clock-report test-clock-report
 own-checks:
 	@mkdir -p $(WORK)/checks; failed=""; \
