@@ -589,6 +589,20 @@ left for skew and the window register's setup         662
 The registered claim, stall and macro address path in the decode cycle is
 about 810 ps. With the macro's 50 ps setup it leaves about 350 ps (estimate).
 
+Layer RC
+~~~~~~~~
+
+Before detailed routing the flow estimates wire parasitics from per-layer R
+and C that the technology set-up writes. It starts from the platform's values
+for M2 to M7, which the extraction of run r11 found low: on routed nets over
+20 um the median signed error of the estimate was -19.5% in wire capacitance
+and -25.8% in wire delay. The set-up therefore multiplies the capacitance of
+M2 to M7 by 1.24 (1 / 0.805) and their resistance by 1.10, which raises the
+estimated delay of a long net by about 1.36 where its own capacitance sets it.
+The scale is the same on every layer, because the error was measured per net
+and not per layer. M8 and M9 take the extraction rules' values. Each final run
+measures the result against the target (runs/rc_correlation.txt).
+
 Latency
 ~~~~~~~
 
