@@ -371,6 +371,63 @@ module carronade_ta_tb;
     if (rate < 100.0) monitor.fail($sformatf("gather rate %0.1f%% below 100%%", rate));
   endtask
 
+  // Sweep a write to r12 across the first decode of a reader of the same
+  // thread. A reader of odd registers only must not wait for the even macro,
+  // so its first beat stays at cycle 5; the reader of r10 does wait, which
+  // shows that the sweep reaches the decode.
+  task automatic even_macro_writes(logic [7:0] enable);
+    int worst_even;
+    int expected;
+    expected = (enable == 8'hff) ? 1 : 2;
+    worst_even = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        instruction_t reading;
+        int thread;
+        int serial;
+        int delay;
+        thread = (offset + kind) % THREADS;
+
+        // Pick the reader
+        case (kind)
+          0: reading = generator.reader(thread, 1'b0, generator.contiguous(11, 1'b0, 2'd2),
+                                        generator.contiguous(13, 1'b0, 2'd2), 2);
+          1: reading = generator.reader(thread, 1'b0, generator.contiguous(11, 1'b0, 2'd2), '0, 1);
+          2: reading = generator.reader(thread, 1'b0, '0, '0, 0);
+          default: reading = generator.reader(thread, 1'b0, generator.contiguous(10, 1'b0, 2'd2),
+                                              generator.contiguous(13, 1'b0, 2'd2), 2);
+        endcase
+
+        // Hold the write, then release it behind the reader
+        pipe.hold_writeback(thread, 12, enable);
+        push(generator.writer(thread, 12, 1));
+        wait_held_writeback(thread, 12);
+        tick(4);
+        serial = monitor.next_serial;
+        push(reading);
+        tick(offset);
+        pipe.release_writeback(thread, 12);
+        wait_idle("even macro write", 500);
+
+        // Compare the first beat with cycle 5
+        delay = int'(monitor.by_serial[serial].first_edge - (monitor.accept_edges[serial] + 1)) - 5;
+        if (kind == 3) begin
+          if (delay > worst_even) worst_even = delay;
+        end else if (delay != 0) begin
+          monitor.fail($sformatf("latency: thread %0d reader %0d of odd registers %0d clocks late, offset %0d",
+                                 thread, kind, delay, offset));
+        end
+      end
+    end
+
+    // Check that the sweep met the decode
+    if (worst_even != expected)
+      monitor.fail($sformatf("latency: r10 reader at most %0d clocks late with r12 enables %h, %0d expected",
+                             worst_even, enable, expected));
+    note($sformatf("latency: r12 enables %h, odd-register readers on time, r10 reader %0d clocks late",
+                   enable, worst_even));
+  endtask
+
   // One instruction at a time on an idle unit
   task automatic test_latency();
     plain_settings();
@@ -430,6 +487,11 @@ module carronade_ta_tb;
                      instruction_beats(instruction), monitor.last_latency));
     end
     monitor.check_latency = 0;
+
+    // Write the even macro while only the odd one is read
+    even_macro_writes(8'hff);
+    even_macro_writes(8'h3c);
+
     $display("FIGURE issue_latency_cycles %0d", monitor.worst_latency);
     if (monitor.latency_violation != "") monitor.fail(monitor.latency_violation);
   endtask
