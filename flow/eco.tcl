@@ -20,8 +20,9 @@ proc slack_ps {side corner} {
 proc report_slacks {label} {
     foreach corner {slow fast} {
         foreach side {max min} {
-            puts [format "eco: %s, %s %s slack %.1f ps" $label $corner \
-                [expr {$side eq "max" ? "setup" : "hold"}] [slack_ps $side $corner]]
+            set total [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e9}]
+            puts [format "eco: %s, %s %s slack %.1f ps, total %.3f ns" $label $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] [slack_ps $side $corner] $total]
         }
     }
 }
@@ -117,6 +118,74 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts [format "eco: %d cells swapped, %d of %d standard cells now SLVT (%.1f%%)" \
     $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Swap hold paths to RVT
+# A slower flavour of the same cell lengthens a short path without a new cell
+# or wire. Only cells with 50 ps of setup slack on every pin that the path
+# uses are taken, and a round that costs setup at the slow corner is taken
+# back whole.
+proc tns_ps {corner} {
+    return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]
+}
+set slowed 0
+for {set round 1} {$round <= 5} {incr round} {
+    set round_setup [list [slack_ps max slow] [tns_ps slow]]
+    set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
+    set round_swaps {}
+
+    # Pick the cells first
+    set path_pins [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} continue
+                dict set path_pins [get_full_name $pin] 1
+            }
+        }
+    }
+    if {[dict size $path_pins] == 0} break
+    set picks [dict create]
+    foreach pin_name [dict keys $path_pins] {
+        set pin [get_pins $pin_name]
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        set name [[$db_inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $name]} continue
+        if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] == 0
+            && [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0} continue
+        set master [[ord::get_db] findMaster $slower]
+        if {$master eq "NULL"} continue
+        set setup_margin [get_property $pin slack_max]
+        if {$setup_margin eq "INF" || [sta::time_ui_sta $setup_margin] < 50e-12} continue
+        dict set picks [$db_inst getName] [list $db_inst $master]
+    }
+    dict for {name pick} $picks {
+        lassign $pick db_inst master
+        if {[string match *_ASAP7_75t_SL [[$db_inst getMaster] getName]]} { incr slvt -1 }
+        lappend round_swaps [list $db_inst [$db_inst getMaster]]
+        $db_inst swapMaster $master
+    }
+    if {[llength $round_swaps] == 0} break
+
+    # Take back a round that cost setup or hold
+    lassign $round_setup wns_before tns_before
+    if {[slack_ps max slow] < min($wns_before, 0.0) - 0.05 || [tns_ps slow] < $tns_before - 1.0
+        || [hold_lost $round_hold 0.05]} {
+        foreach swap $round_swaps {
+            lassign $swap db_inst master
+            $db_inst swapMaster $master
+            if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+        }
+        puts [format "eco: hold round %d cost setup or hold, %d swaps taken back" $round [llength $round_swaps]]
+        break
+    }
+    puts [format "eco: hold round %d, %d cells slowed, hold slack %.1f ps slow, %.1f ps fast" \
+        $round [llength $round_swaps] [slack_ps min slow] [slack_ps min fast]]
+    incr slowed [llength $round_swaps]
+}
+puts [format "eco: %d cells slowed for hold, %d of %d standard cells now SLVT (%.1f%%)" \
+    $slowed $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # Check that no hold was lost
 # Each round may lose up to 0.05 ps, so five may lose 0.25.
