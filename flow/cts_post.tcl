@@ -1,5 +1,8 @@
 # Macro clock pins on the tree, then timing repair
 
+# Small gated trees by distance
+source $::env(PROJECT_ROOT)/flow/cts_gated_leaves.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

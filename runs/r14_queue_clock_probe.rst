@@ -144,13 +144,43 @@ to ``u_wb_buffer.g_entry[2].data[90]`` (246.8 ps) with the mean. That accounts
 for the 1.9 ps. Hold totals include paths through the macros, whose timing
 rests on their typical-only view, and are estimates to that extent.
 
+Through global route
+--------------------
+
+The proposal was then taken from run r13's placed database through the clock
+tree stage and global route of commit f7559b1 with the new script (run r14f,
+four threads, beside run r13's detailed route), and compared with run r13's
+own global route of the same placed database.
+
+=================================  ===============  ===============
+Global route                       run r13          run r14f
+=================================  ===============  ===============
+hold buffers at the clock tree     6,585            6,380
+setup ends failing before repair   473              533
+setup after setup repair           -47.2 ps         -82.8 ps
+                                   (69 ends)        (131 ends)
+hold ends failing before repair    1,361            1,089
+hold buffers at global route       3,121            1,348
+setup at the end of the stage      -61.7 ps         -82.7 ps
+overflow                           0                0
+wire                               1,928,569 um     1,922,514 um
+stage time                         90 min           76 min
+=================================  ===============  ===============
+
+The worst setup endpoint is ``u_scoreboard.send_hazard[12]`` in both runs. The
+cause of the 21 ps of setup lost at global route was not traced: the change
+moves no logic, and the queue's mean clock delay is kept, so it may lie in
+the repair's own choices, which differ from run to run of changed input.
+Hold repair needed 1,978 fewer buffers in all. The change is taken into the
+flow for the next whole run, since the clock check fails without it.
+
 Not checked
 -----------
 
-- The new tree was not taken through global or detailed route, and sign-off's
-  clock check was not run. The 403 ps at TT and the 102 ps of the port
-  registers came after routing, and these figures are the placement estimate
-  with clock wires on M5.
+- The new tree was not taken through detailed route, and sign-off's clock
+  check was not run on it. The 403 ps at TT and the 102 ps of the port
+  registers came after routing, and the figures above the last section are
+  the placement estimate with clock wires on M5.
 - The long-wire repair that follows in ``flow/cts_post.tcl`` (130 um) put 15
   buffers on 11 nets, 11 of them in seven queue trees. In entries 4, 5 and 7 it
   buffered some branches only, which left them spread over 40 to 42 ps. Entry
@@ -159,4 +189,5 @@ Not checked
   made two at a time and do not compare closely.
 - The script knows flip-flops by the SDFH and DFF cell names and gates by
   ICG. A gate that drives anything else is left to the builder.
-- ``-balance_levels`` was left in ``flow/cts.mk``.
+- ``-balance_levels``, which this OpenROAD reports as obsolete (CTS-0132), was
+  taken out of ``flow/cts.mk`` with the change.
