@@ -254,13 +254,15 @@ function:
 		--out build/signoff/function
 
 # Whole sign-off
-# Rebuilds every stage to GDS, then runs the sign-off command in both modes,
-# the project's own checks and the hand-off views. The sign-off verdict and the
-# own checks are both reported before the target fails on either.
+# Rebuilds every stage to GDS, then runs the sign-off command in both modes
+# beside the project's own checks, and then the hand-off views. The sign-off
+# verdict and the own checks are both reported before the target fails on
+# either.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: $(RESULTS)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --record --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status
-	$(MAKE) --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status
+	{ signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --record --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status; } & \
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status; \
+	wait
 	$(MAKE) --no-print-directory handoff
 	@echo "signoff: sign-off command exit $$(cat $(WORK)/signoff.status), own checks exit $$(cat $(WORK)/own_checks.status)"
 	@test "$$(cat $(WORK)/signoff.status)" = 0 -a "$$(cat $(WORK)/own_checks.status)" = 0
