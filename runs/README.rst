@@ -48,6 +48,10 @@ r10    0a7a692  detailed route,  -         -          -       0         335    -
 r11    0a7a692  sign-off, after  -75.5     -1.21      -31.9   0         167    84,786      10,609
        7e59114  21 passes and                         ps
                 SLVT swap ECO                         at FF
+r14f   f7559b1  global route     -82.7     -          met     0         -      -           -
+                probe, small
+                gated trees
+                rebuilt
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -73,3 +77,8 @@ Records:
   scan order by clock net, which meets hold at global route with a fifth of
   the hold buffers
   (``r12_clock_gate_probes.rst``)
+- r13: the first whole ``make signoff`` from a clean checkout, with the layer
+  RC raised to extraction (``r13_clean_signoff.rst``)
+- r14: the intake queue's clock leaves rebuilt by distance under each small
+  clock gate, at the clock tree and through global route
+  (``r14_queue_clock_probe.rst``)
