@@ -257,11 +257,12 @@ function:
 # Rebuilds every stage to GDS, then runs the sign-off command in both modes
 # beside the project's own checks, and then the hand-off views. The sign-off
 # verdict and the own checks are both reported before the target fails on
-# either.
+# either. The line calls make by name, not as $(MAKE), so that make -n does
+# not run it.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: $(RESULTS)/6_final.odb
 	{ signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --record --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status; } & \
-	$(MAKE) --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status; \
+	make --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status; \
 	wait
 	$(MAKE) --no-print-directory handoff
 	@echo "signoff: sign-off command exit $$(cat $(WORK)/signoff.status), own checks exit $$(cat $(WORK)/own_checks.status)"
