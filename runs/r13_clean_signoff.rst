@@ -36,3 +36,35 @@ Setup at global route came out 78 ps worse than in probe r12 (+16.6 ps), which
 had the platform's layer RC. Setup repair at global route stopped at -47.2 ps
 (69 endpoints, TNS -2.14 ns), and hold repair then cost 14.5 ps more. Global
 route ended with no overflow and 1,928,569 um of wire.
+
+Detailed route
+--------------
+
+Eight threads, 37.8 GB at the peak. The markers after each pass, against run
+r11's detailed route of run r09's global route:
+
+=====  ===========  ========  ===========
+Pass   Markers      Minutes   Run r11
+=====  ===========  ========  ===========
+0      58,812       22.1      53,325
+1      26,749       27.3      22,599
+2      29,394       20.9      24,238
+3      9,874        13.2      5,910
+4      6,184        6.7       2,872
+5      5,019        4.6       2,142
+6      4,119        4.2       1,621
+7      3,451        3.6       1,359
+8      2,994        4.2       1,189
+9      2,547        6.4       931
+10     1,774        6.6       689
+11     1,449        8.1       393
+12     1,253        10.4      276
+13     1,117        13.5      238
+14     845          14.6      214
+15     813          12.6      202
+=====  ===========  ========  ===========
+
+The router converges more slowly than in run r11. The design it routes has
+about 9,700 hold buffers (6,585 from the clock tree stage and 3,121 from
+global route) against 2,042 at global route in probe r12, and more resizing
+from the raised layer RC.
