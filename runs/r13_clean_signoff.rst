@@ -64,7 +64,7 @@ Pass   Markers      Minutes   Run r11
 15     813          12.6      202
 =====  ===========  ========  ===========
 
-The router converges more slowly than in run r11. The design it routes has
-about 9,700 hold buffers (6,585 from the clock tree stage and 3,121 from
-global route) against 2,042 at global route in probe r12, and more resizing
-from the raised layer RC.
+The router converges more slowly than in run r11, for a cause not yet
+traced. The design it routes has 9,706 hold buffers (6,585 from the clock
+tree stage and 3,121 from global route), against 9,164 in probe r12, and more
+upsizing from the raised layer RC.
