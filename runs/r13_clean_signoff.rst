@@ -40,8 +40,9 @@ route ended with no overflow and 1,928,569 um of wire.
 Detailed route
 --------------
 
-Eight threads, 37.8 GB at the peak. The markers after each pass, against run
-r11's detailed route of run r09's global route:
+Eight threads, 4 hours 12 minutes, 38.7 GB at the peak. The router stopped
+after its 21 passes with 585 markers. The markers after each pass, against
+run r11's detailed route of run r09's global route:
 
 =====  ===========  ========  ===========
 Pass   Markers      Minutes   Run r11
@@ -62,9 +63,71 @@ Pass   Markers      Minutes   Run r11
 13     1,117        13.5      238
 14     845          14.6      214
 15     813          12.6      202
+16     715          16.5      188
+17     1,076        9.7       335
+18     747          16.6      223
+19     635          12.9      209
+20     585          12.4      167
 =====  ===========  ========  ===========
 
 The router converges more slowly than in run r11, for a cause not yet
 traced. The design it routes has 9,706 hold buffers (6,585 from the clock
 tree stage and 3,121 from global route), against 9,164 in probe r12, and more
 upsizing from the raised layer RC.
+
+Routed ECO
+----------
+
+Extracted and timed at both corners, the routed database came out 27 ps
+better at SS than the global-route estimate (-34.4 ps against -61.7 ps),
+where run r11, with the platform's layer RC, went from -12.2 to -140.8 ps::
+
+    eco: before, slow setup slack -34.4 ps, total -0.094 ns
+    eco: before, slow hold slack -31.6 ps, total -0.032 ns
+    eco: before, fast hold slack -20.0 ps, total -1.650 ns
+    eco: 34 cells swapped, 8952 of 77891 standard cells now SLVT (11.5%)
+    eco: hold round 1, 220 cells slowed, hold slack -31.6 ps slow, -17.6 ps fast
+    eco: 256 cells slowed for hold, 8911 of 77891 standard cells now SLVT (11.4%)
+    eco: after, slow setup slack -25.2 ps, total -0.041 ns
+    eco: after, slow hold slack -31.6 ps, total -0.032 ns
+    eco: after, fast hold slack -17.6 ps, total -1.141 ns
+
+The SLVT swap had two failing paths left to work on and took them from -34.4
+to -25.2 ps. The RVT swap took fast-corner hold from -20.0 to -17.6 ps and its
+total from -1.65 to -1.14 ns, and left the slow corner's worst endpoint alone.
+The hold misses left need new cells and wiring.
+
+Own checks
+----------
+
+The four-state simulation, the floorplan and scan check on the final
+database (its layer item now reads the routed wires), the scan shift
+simulation through the final database's eight chains and every failing case
+pass. The layer RC correlation, the stage margin and the clock report fail,
+each much closer to its limit than in run r11:
+
+=================================  =========  =========  ===========
+Figure                             run r11    run r13    limit
+=================================  =========  =========  ===========
+capacitance, median error          14.65%     6.44%      5%
+capacitance, 90th percentile       26.90%     21.96%     15%
+capacitance, bias                  -13.82%    -0.27%
+wire delay, median error           26.48%     14.39%     5%
+wire delay, 90th percentile        44.27%     36.06%     15%
+wire delay, bias                   -25.75%    -7.16%
+endpoints inside the 25 ps margin  77.57%     98.26%     99%
+flip-flop skew at SS               217.6 ps   168.8 ps   150 ps
+=================================  =========  =========  ===========
+
+The raised layer RC removed the capacitance bias. What is left is spread
+from net to net, which one scale per layer cannot remove, and a wire delay
+still 7% low. Of the 19,135 endpoints that both runs time, 333 lose more
+than 25 ps from global route to sign-off (worst -74.3 ps) and the median
+gains 8.7 ps. The clock report::
+
+    flip-flops   7554 pins  insertion min   389.3  mean   460.0  max   558.1 ps  skew  168.8 ps  bound 150 ps  FAIL
+      earliest u_wb_buffer.g_entry[4].dword_en[7]$_DFF_P_/CLK, latest u_intake.queue_inst[429]$_DFF_P_/CLK
+    macros         14 pins  insertion min   385.0  mean   467.0  max   522.3 ps  skew  137.2 ps  bound 150 ps  PASS
+
+The latest flip-flop is in the intake queue, whose trees record r14 rebuilds
+for the next run.
