@@ -48,6 +48,10 @@ r10    0a7a692  detailed route,  -         -          -       0         335    -
 r11    0a7a692  sign-off, after  -75.5     -1.21      -31.9   0         167    84,786      10,609
        7e59114  21 passes and                         ps
                 SLVT swap ECO                         at FF
+r13    f7559b1  sign-off, clean  -25.2     -0.041     -14.7   0         585    77,903      10,413
+                checkout, 21                          ps
+                passes and                            at FF
+                routed ECO
 r14f   f7559b1  global route     -82.7     -          met     0         -      -           -
                 probe, small
                 gated trees

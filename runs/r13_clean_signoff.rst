@@ -131,3 +131,62 @@ gains 8.7 ps. The clock report::
 
 The latest flip-flop is in the intake queue, whose trees record r14 rebuilds
 for the next run.
+
+Sign-off
+--------
+
+After the final stage the sign-off command (``signoff run
+signoff/carronade_ta.toml -j 8 --record``) and ``make own-checks`` were run
+side by side by hand in place of the rest of ``make signoff``, to save half
+an hour; the target does the same since commit da8d78f. The hand-off views
+followed. The verdict was SIGNOFF FAIL with 18 checks passed::
+
+    SIGNOFF FAIL carronade_ta (not signed off): 18 passed; failed: power, parasitics;
+      open: routing, ir, drc, lvs, slack, clocks, electrical
+
+Power and parasitics failed only on their pending rows from run r11, which
+now had nothing under them, and the rows are removed::
+
+    pass total 102.4 mW on the run test=workload,seed=1, mode func, corner TT
+    pass SS 0 of 81873 loaded nets have no or partial parasitics (unrouted or open?)
+
+The rest, against run r11:
+
+====================================  ==================  ==================
+Figure                                run r11             run r13
+====================================  ==================  ==================
+setup, func SS                        -75.5 ps (53)       -25.2 ps (2)
+setup, func TT and FF                 +163.0, +239.9 ps   +198.7, +277.4 ps
+setup, shift SS                       +555.2 ps           +554.2 ps
+hold, SS                              -26.7 ps            -10.4 ps (1)
+hold, TT                              -11.3 ps            -5.0 ps (5)
+hold, FF                              -31.9 ps (410)      -14.7 ps (105)
+router markers                        167                 585
+DRC markers (120 of 600 windows)      15 in 7 rules       63 in 7 rules
+LVS shorts                            29                  58
+nets with partial parasitics          16                  0
+clock-pin slew at TT                  403 ps (1,011)      269 ps (821)
+port registers from the mean, SS      102 ps              63.3 ps
+pins over the slew limit, SS          1,610               441
+power at TT, workload                 not measured        102.4 mW
+IR drop, VDD and VSS                  not measured        3.76%, 2.02%
+standard cells                        84,786              77,903
+utilisation                           57.5%               57.2%
+wire                                  1,749,100 um        1,755,238 um
+====================================  ==================  ==================
+
+Power and IR drop take each macro at 3 mW and the macros' timing rests on
+their typical-only view, so those figures are estimates. The worst setup
+path runs from ``u_scoreboard.alu_valid[4]`` to ``u_issue.inst[14]``. Most
+fast-corner hold misses run from the writeback buffer into the write bus
+registers, as in run r11, and the slow-corner one from ``scan_in[4]``, which
+reaches a scan input with no port buffer (the electrical check's
+port_buffers item). The drop peaks at x 124 um, y 235 um on VDD, north of
+column C's gap.
+
+Not checked
+-----------
+
+- The hold misses were not repaired: the routed ECO makes no new cells.
+- The cause of the slower detailed route was not traced.
+- The clock tree of record r14 is not in this run.
