@@ -430,6 +430,13 @@ queue entries, the writeback buffer entries, the window register and the
 operand register. The gate's test enable is scan_en, so every gated clock runs
 during shift.
 
+The tree builder clusters a clock net's sinks by distance only from 200 sinks
+up. The queue entries' gates drive about 84 flip-flops each, so after the
+builder their trees are rebuilt: flip-flops in groups of at most 16 within
+50 um under a BUFx8 at each group's centre, up to four groups under a
+BUFx12f, the same number of levels on every branch, and the builder's mean
+delay from the gate kept, so that the tree above the gate stays balanced.
+
 Macro inputs need 50 ps of hold (estimate). Columns A and B are fed over at
 least 100 um of bus and need little. The inputs of column C come from
 registers a few um away and need two to five hold buffers each, and the access
