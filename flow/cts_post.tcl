@@ -104,7 +104,15 @@ estimate_parasitics -placement
 # need a hold buffer each, more than the stock cap of 20% of the instances
 # allows.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_CTS) -repair_tns 20 -max_buffer_percent 40 -verbose
+
+# Free the delay cells for hold repair alone
+# The kit's weak-cell rule also bars the HB delay cells. One HB cell gives the
+# delay of several buffers in less area, so hold repair needs fewer cells in
+# the channels. Other repair keeps the rule.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS) -max_buffer_percent 40 -verbose
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

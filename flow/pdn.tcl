@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The block's supply pins are its M9 straps. M9 stays at a 40 um pitch or less
-# to hold the static drop under 3% with all fourteen macros active.
+# The block's supply pins are its M9 straps. The specification's "Power grid"
+# derives the strap sizes and pitches from the current that each region draws.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # Rails
@@ -21,10 +21,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Supply mesh
 # M6 and M8 both run east to west, so sparse M7 straps join them. They take 5%
-# of the M7 tracks.
+# of the M7 tracks. M8 and M9 carry power only. Their straps stay under the
+# 1.805 um width from which the rules want two cuts at every via, and one of
+# each net every 20 um keeps the current on each M7 strap within 10 um of M8.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20 -offset 5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 8.2 -pitch 20 -offset 4.1
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 8.2 -pitch 20 -offset 4.1
 
 # Connections
 add_pdn_connect -grid core -layers {M1 M2}
@@ -38,7 +40,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
 # M5 straps cross the macro's M4 supply pins and meet the core's M6 straps.
+# Each macro draws 3 mW from a 33 um wide area, which one or two M7 straps of
+# the core grid would carry up to 20 um to M8. M7 straps every 10.8 um over
+# the macro take it to M8 directly. Wires cross the columns on M6, so these
+# straps take little from the signals.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078

@@ -75,6 +75,24 @@ proc drive_port {block bterm net} {
     }
 }
 
+# Put a buffer between a scan input port and its chain
+# The placer buffers only the inputs that have loads, and the scan inputs get
+# theirs here. Without one the port drives the first flop's wire directly, and
+# the port's slew and hold then depend on where that flop lands.
+proc buffer_input {block bterm} {
+    set port_net [$bterm getNet]
+    set name [string map {\[ _ \] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+    set net [odb::dbNet_create $block "${name}_buffered"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set core [$block getCoreArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # Split into bands and stitch
 set flops [lsort -real -index 2 $flops]
 set count [llength $flops]
@@ -101,7 +119,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend order {*}[snake [lindex $entry 1] $column_width 0]
     }
 
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set source [buffer_input $block [$block findBTerm "scan_in\[$chain\]"]]
     foreach flop $order {
         set inst [lindex $flop 0]
         set si [$inst findITerm SI]
@@ -130,4 +148,5 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-puts "scan_stitch: $chains chains of [join $lengths {, }] flops"
+global_connect
+puts "scan_stitch: $chains chains of [join $lengths {, }] flops, each from a port buffer"

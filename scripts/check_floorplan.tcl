@@ -78,6 +78,11 @@ section outline {
     set target [dict get $settings OUTLINE_ASPECT]
     report [expr {abs($aspect - $target) <= 0.02 * $target}] "outline aspect" \
         [format "core %.2f x %.2f um, height/width %.3f, target %s with the long edge east" $core_width $core_height $aspect $target]
+    set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+    set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+    set die_aspect [expr {$die_height / $die_width}]
+    report [expr {abs($die_aspect - $target) <= 0.001 * $target}] "die aspect" \
+        [format "die %.2f x %.2f um, height/width %.4f, target %s" $die_width $die_height $die_aspect $target]
     set utilization [expr {[dict get $settings OUTLINE_UTILIZATION] / 100.0}]
     set planned [dict get $settings OUTLINE_CELL_AREA]
     set expected [expr {($planned + $macro_area) / $utilization}]
@@ -223,6 +228,21 @@ section pins {
         if {$edge in {west east}} { dict lappend placed $edge [list $name $y] }
     }
     report [expr {$misplaced == 0}] "pin sides and layers" "$misplaced pins off their edge, band or layer"
+
+    # Check that every input but the clock drives one buffer
+    set inputs 0
+    set unbuffered 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+        incr inputs
+        set loads [[$bterm getNet] getITerms]
+        set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] getMaster] getName] : ""}]
+        if {![regexp {^(BUF|HB)} $master]} {
+            incr unbuffered
+            if {$unbuffered <= 5} { puts "check:      [$bterm getName] drives [llength $loads] pins, first on [expr {$master eq "" ? "several cells or none" : $master}]" }
+        }
+    }
+    report [expr {$inputs > 0 && $unbuffered == 0}] "input buffers" "$unbuffered of $inputs inputs without a buffer of their own"
     foreach edge {west east} {
         set actual [lmap entry [lsort -real -index 1 [dict get $placed $edge]] {lindex $entry 0}]
         set listed [dict get $order $edge]

@@ -76,7 +76,18 @@ load_ff = 5.0
 figure = "bench_gather_rate_pct"
 min = 100.0
 
-# head of queue to the second source at the east port
+# head of queue to the second source at the east port, worst case of the run
 [[goal]]
-figure = "bench_max_issue_latency_cycles"
+figure = "bench_issue_latency_cycles"
 max = 7.0
+
+# outline fixed at RTL freeze: the frozen netlist at 54% utilisation, 3:2 with the long edge east
+[[goal]]
+figure = "die_area_um2"
+max = 59235.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.499
+max = 1.501
