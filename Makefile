@@ -188,7 +188,9 @@ test-scan-shift:
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
 SNAPSHOT := $(WORK)/grt_snapshot
-CLOCK_SKEW_BOUND ?= 150
+# Flip-flop skew bound at either corner, derived in the specification's
+# "Clocking" from the hold budget
+CLOCK_SKEW_BOUND ?= 100
 check-final:
 	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL_ODB)
 # The check must fail on a final database with a signal net moved onto M8

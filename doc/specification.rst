@@ -437,6 +437,21 @@ builder their trees are rebuilt: flip-flops in groups of at most 16 within
 BUFx12f, the same number of levels on every branch, and the builder's mean
 delay from the gate kept, so that the tree above the gate stays balanced.
 
+The skew of the flip-flops' clock pins, the spread of their insertion
+delays, must stay within 100 ps at SS and at FF. Setup allows far more: the
+tightest budgeted path, the registered claim to the macro address in the
+decode cycle, leaves about 350 ps of the 1,212 ps (estimate). Hold sets the
+bound. At FF an SDFHx1's clock to QN takes about 30 ps at a light load, and
+its capture needs up to about 15 ps of hold time on D or SI, plus the 10 ps
+hold uncertainty. A path with one gate between two flip-flops therefore
+covers only about 20 ps of skew, and every path that is shorter than the
+skew between its ends, plus those 25 ps, needs hold buffers. Skew at FF is
+about 0.8 of that at SS (run r13: 136.8 against 168.8 ps). At 100 ps only
+paths of fewer than about five gate stages between distant leaves need
+buffers, which the plan's 5,000 hold and repair buffers cover. At 168.8 ps
+(run r13) the flow inserted 9,706 hold buffers. The clock report
+(``make clock-report``) holds each corner to the bound.
+
 Macro inputs need 50 ps of hold (estimate). Columns A and B are fed over at
 least 100 um of bus and need little. The inputs of column C come from
 registers a few um away and need two to five hold buffers each, and the access
@@ -548,12 +563,16 @@ track. The outline is then
 Item                    Size (um)              Area (um2)
 ======================  =====================  ==========
 core                    194.40 x 291.60        56,687
-core margin             2.16 on every side
-die                     198.72 x 295.92        58,805
+core margin             2.16 east and west,
+                        3.24 north and south
+die                     198.72 x 298.08        59,235
 macro halo              2.0 on every side
 ======================  =====================  ==========
 
-``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
+The die is the block's outline in its LEF, so it is 3:2 as well. The margin
+east and west is 2.16 um, and north and south it is the margin that gives the
+die the same aspect, (1.5 x 198.72 - 291.6) / 2 = 3.24 um, a whole number of
+rows. ``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
 ratio, and ``flow/outline.tcl`` derives the core and die from them. The placed
 utilisation of this outline is 54.3% (run r05).
 
