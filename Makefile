@@ -161,9 +161,11 @@ check:
 	FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-# The check must fail on a pin order with two east pins swapped
+# The check must fail on a pin order with two east pins swapped, and on a
+# placed database with an input that has no buffer
 test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
+	CHECK_ODB=$(CHECK_ODB) tests/cases/unbuffered_input/run.sh $(MAKE) BUILD=$(BUILD)
 
 # Four-state simulation
 # No control output may be unknown after reset. The case removes a reset and

@@ -231,18 +231,23 @@ section pins {
 
     # Check that every input but the clock drives one buffer
     set inputs 0
+    set unread 0
     set unbuffered 0
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
-        incr inputs
         set loads [[$bterm getNet] getITerms]
-        set master [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] getMaster] getName] : ""}]
+        if {[llength $loads] == 0} {
+            incr unread
+            continue
+        }
+        incr inputs
+        set master [expr {[llength $loads] == 1 ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
         if {![regexp {^(BUF|HB)} $master]} {
             incr unbuffered
             if {$unbuffered <= 5} { puts "check:      [$bterm getName] drives [llength $loads] pins, first on [expr {$master eq "" ? "several cells or none" : $master}]" }
         }
     }
-    report [expr {$inputs > 0 && $unbuffered == 0}] "input buffers" "$unbuffered of $inputs inputs without a buffer of their own"
+    report [expr {$inputs > 0 && $unbuffered == 0}] "input buffers" "$unbuffered of $inputs inputs without a buffer of their own, $unread reserved inputs read by nothing"
     foreach edge {west east} {
         set actual [lmap entry [lsort -real -index 1 [dict get $placed $edge]] {lindex $entry 0}]
         set listed [dict get $order $edge]
