@@ -44,7 +44,7 @@ ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 .PHONY: all tech synth floorplan global_place place cts grt route eco final check test-check \
 	four-state test-four-state scan-shift test-scan-shift handoff signoff own-checks \
 	check-final test-check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
-	test-stage-margin clock-report test-clock-report \
+	test-stage-margin clock-report test-clock-report handoff-check test-handoff-check \
 	pin_order ci function early picture clean FORCE
 all: place
 
@@ -249,6 +249,17 @@ handoff: $(RESULTS)/6_final.odb
 	HANDOFF_SPEF_FAST=$(RESULTS)/6_final.spef HANDOFF_GDS=$(RESULTS)/6_final.gds \
 	HANDOFF_DIR=$(WORK)/handoff scripts/handoff_views.sh $(ORFS)
 
+# Read-back check of the hand-off views
+# The views are read back once each and held to the RTL's ports and the die.
+# The case removes a pin from the LEF and flips a pin's direction in the LEF
+# and in the fast Liberty, and the check must fail on those views.
+HANDOFF_CHECK_DIR ?= $(WORK)/handoff
+handoff-check:
+	HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_ODB=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	scripts/handoff_check.sh $(ORFS)
+test-handoff-check:
+	HANDOFF_DIR=$(WORK)/handoff tests/cases/handoff_flipped_pins/run.sh $(MAKE) BUILD=$(BUILD)
+
 # Sign-off checks of the function: lock, design, bench, coverage and mutants
 # One core: with four, a bench compile beside the flow once failed on a
 # precompiled header that another job had not finished writing. They run beside
@@ -268,7 +279,7 @@ signoff: $(RESULTS)/6_final.odb
 	{ signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_CORES) --record --out $(SIGNOFF_OUT); echo $$? > $(WORK)/signoff.status; } & \
 	make --no-print-directory own-checks; echo $$? > $(WORK)/own_checks.status; \
 	wait
-	$(MAKE) --no-print-directory handoff
+	make --no-print-directory handoff handoff-check test-handoff-check
 	@echo "signoff: sign-off command exit $$(cat $(WORK)/signoff.status), own checks exit $$(cat $(WORK)/own_checks.status)"
 	@test "$$(cat $(WORK)/signoff.status)" = 0 -a "$$(cat $(WORK)/own_checks.status)" = 0
 

@@ -714,3 +714,80 @@ stage margins              each stage's setup margin stands in the flow
 outline                    3:2, long edge east, 54% utilisation at RTL freeze
 layers                     signals on M1 to M7, M8 and M9 power only
 =========================  ====================================================
+
+Reusing the flow
+----------------
+
+The flow can start the next ASAP7 block that uses fakeram7_64x256. Some of its
+files hold this block's own decisions, and the rest serve any such block.
+
+==============================  ================================================
+This block's own                Contents
+==============================  ================================================
+``design.json``                 top, RTL files, clock, reset, bench
+``constraints/``                SDC of each mode: clocks, port budgets, the
+                                neighbours' driver and load
+``flow/floorplan.mk``           cell area, utilisation and aspect that set the
+                                outline
+``flow/macros.tcl``             macro columns, orientations and channel widths
+``flow/pin_order.py``           pin order of each edge (writes
+                                ``flow/pin_order.txt``)
+``flow/pdn.tcl``                strap widths and pitches, sized for this
+                                block's current
+``flow/place.mk``               placement density of the plan's regions
+``signoff/``                    sign-off configuration and limits
+==============================  ================================================
+
+The margins of the outline have reasons of their own. The core edges and the
+east and west margins of 2.16 um are multiples of the 0.27 um rows and the
+0.048 um M4 tracks, so that macros on that grid have their pins on track. The
+north and south margins bring the die to the core's aspect, rounded to rows
+(3.24 um for a 3:2 core). The east pins keep 2 um clear at each end of the
+edge and the west pins take the middle third.
+
+Any block of this kind reuses the following:
+
+- the technology set-up, which writes the don't-use list, the clock cells,
+  the Vt file, the layer RC and the stage margins from the installed kit into
+  the build folder,
+- the flow settings by stage (corners with the macro's one view, Vt mix,
+  signals on M2 to M7, M8 and M9 for the supply only), and the hooks named in
+  them,
+- the project's own checks and the hand-off scripts, once the design name,
+  and in the floorplan check the macro columns and port prefixes, are changed.
+
+The layer RC scale of 1.10 on R and 1.24 on C was measured on this block's
+nets, as the section "Layer RC" shows. Keep it for a block of similar wire lengths and measure
+it again after the first routed run. The stage margins are fractions of the
+period (5% at the clock tree, 2% from global route to sign-off) and follow the
+period given to the set-up.
+
+For a new block, set these first: the RTL list, top, clock and reset in
+``design.json``, the period, Vt list and SLVT cap of the technology set-up,
+the cell area from the frozen netlist's placed area with the utilisation and
+aspect, the macro columns, the pin order, the SDC of each mode and the
+sign-off limits.
+
+Each stage expects the following of its input:
+
+==============  ================================================================
+Stage           Expects
+==============  ================================================================
+synthesis       macros instantiated by name, clock gates only through one
+                wrapper, flip-flops with a synchronous reset or none, since
+                the scan flip-flops have no asynchronous reset
+floorplan       every port listed once in the pin order, macros found by
+                query, a supply grid with its pins on M9
+global place    a register next to every port, found from the port by the
+                hook; scan chains stitched after it
+clock tree      one clock; the macros' clock pins taken off the tree before
+                it and hung on it after; the SDC read again, so that the port
+                budgets follow the built tree
+global route    the repaired clock tree; it keeps the snapshot of wire and
+                slack estimates that the correlation and stage-margin checks
+                compare with
+detailed route  a global route without overflow; at most 20 passes, then the
+                routed ECO on the extracted wires
+final           extraction and GDS, then the own checks, the sign-off
+                command and the hand-off views
+==============  ================================================================

@@ -52,27 +52,45 @@ if {!$routed && !$estimate} {
     fail "the database has no routing (set HANDOFF_ESTIMATE=1 to build test views from placement estimates)"
 }
 
-# Find the parasitics of each corner
-# A given SPEF is copied into the output folder and read from there. Without
-# one, the routed database is extracted, and an unrouted one (test only) is
-# timed from placement estimates, which are also written out as its SPEF.
-proc spef_input {corner} {
-    return HANDOFF_SPEF_[string toupper $corner]
-}
+# Find the parasitics
+# The platform's RC rules hold one extraction corner, so one SPEF serves every
+# library corner. A given SPEF is copied into the output folder and read from
+# there. Without one, the routed database is extracted, and an unrouted one
+# (test only) is timed from placement estimates, which are also written out as
+# its SPEF.
+set spef [file join $dir $design.spef]
+set estimated [expr {$estimate && ![given HANDOFF_SPEF]}]
 
-proc spef_view {corner} {
-    return [file join $::dir ${::design}_$corner.spef]
-}
-
-proc estimated {corner} {
-    return [expr {$::estimate && ![given [spef_input $corner]]}]
-}
-
+# Each library corner reads its own standard cells and the macro's one view.
 proc read_libraries {corner args} {
-    set name [string toupper $corner]_LIB_FILES
+    set name [dict get {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} $corner]
     if {![given $name]} { fail "$name is not set, so run the script through the ORFS run target" }
-    foreach file $::env($name) {
+    set files $::env($name)
+    if {$corner eq "typical"} { lappend files {*}[setting ADDITIONAL_LIBS] }
+    foreach file $files {
         read_liberty {*}$args $file
+    }
+}
+
+proc read_parasitics {args} {
+    if {$::estimated} {
+        source [setting LAYER_PARASITICS_FILE]
+        if {[file exists $::spef]} {
+            estimate_parasitics -placement
+        } else {
+            estimate_parasitics -placement -spef_file $::spef
+            check_view $::spef
+        }
+        say "parasitics from placement estimates"
+        return
+    }
+    foreach corner $args {
+        read_spef -corner $corner $::spef
+        say "read [file tail $::spef] for the $corner corner"
+    }
+    if {![llength $args]} {
+        read_spef $::spef
+        say "read [file tail $::spef]"
     }
 }
 
@@ -118,6 +136,30 @@ proc read_constraints {file drop_environment} {
     }
     if {$failed} { fail "cannot read $file: $message" }
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# Finish the timing model
+# write_timing_model lists VDD and VSS as signal inputs and gives the cell
+# area of the instances. They are written as supply pins at the corner's
+# voltage, and the area as the die's, which is what the parent places.
+proc finish_model {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*([\d.]+)\s*;} $text -> voltage]} { fail "[file tail $file] has no nom_voltage" }
+    set text [regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"]
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+        set pattern "\n(\\s*)pin\\(\"$supply\"\\) \\{\[^\}\]*\\}"
+        set group "\n\\1pg_pin(\"$supply\") {\n\\1  voltage_name : $supply;\n\\1  pg_type : $type;\n\\1}"
+        if {![regsub $pattern $text $group text]} { fail "[file tail $file] has no pin $supply" }
+    }
+    set die [$::block getDieArea]
+    set area [format %.3f [expr {double([$die dx]) * [$die dy] / [$::block getDbUnitsPerMicron] ** 2}]]
+    if {![regsub {(\n\s*area\s*:\s*)[\d.]+} $text "\\1$area" text]} { fail "[file tail $file] has no area" }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+    say "supply pins VDD and VSS at $voltage V, area $area um2"
 }
 
 # Read the model's clock arcs
@@ -216,6 +258,48 @@ proc check_model {file} {
     if {abs($worst) > $tolerance} { fail "the model differs from the database by more than $tolerance ps" }
 }
 
+# Replace the obstructions
+# write_abstract_lef also blocks M8, M9 and the implant layers over the whole
+# die, which hides the M9 supply pins from the parent's grid. The signal
+# layers M1 to M7 are blocked over the whole die instead, M8 only where the
+# block's own straps run, and M9 is left to the supply pins.
+proc format_um {value} {
+    return [string trimright [string trimright [format %.4f [expr {double($value) / [$::block getDbUnitsPerMicron]}]] 0] .]
+}
+
+proc write_obstructions {draft file} {
+    set channel [open $draft]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices -lineanchor {^\s*OBS\s*$.*?^\s*END\s*$\n} $text range]} { fail "[file tail $draft] has no obstructions" }
+
+    set die [$::block getDieArea]
+    set rectangle "[format_um [$die xMin]] [format_um [$die yMin]] [format_um [$die xMax]] [format_um [$die yMax]]"
+    set lines [list "  OBS"]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        lappend lines "    LAYER $layer ;" "      RECT  $rectangle ;"
+    }
+
+    # Collect the supply straps on M8
+    set straps {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                lappend straps "      RECT  [format_um [$box xMin]] [format_um [$box yMin]] [format_um [$box xMax]] [format_um [$box yMax]] ;"
+            }
+        }
+    }
+    if {![llength $straps]} { fail "the database has no supply straps on M8" }
+    lappend lines "    LAYER M8 ;" {*}[lsort -unique $straps] "  END"
+    say "obstructions on M1 to M7 over the die, [llength [lsort -unique $straps]] M8 straps"
+
+    set channel [open $file w]
+    puts -nonewline $channel [string replace $text {*}$range "[join $lines \n]\n"]
+    close $channel
+}
+
 # Check the abstract
 proc check_lef {file} {
     set channel [open $file]
@@ -274,7 +358,7 @@ proc check_lef {file} {
     }
     set obstruction [lsort -unique $obstruction]
     say "obstructions on [join $obstruction {, }]"
-    if {![llength $obstruction]} { fail "the LEF has no obstructions" }
+    if {$obstruction ne [lsort {M1 M2 M3 M4 M5 M6 M7 M8}]} { fail "the LEF has obstructions on [join $obstruction {, }], not on M1 to M8" }
     set die [$::block getDieArea]
     set dbu [$::block getDbUnitsPerMicron]
     if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> width height]} { fail "the LEF has no SIZE" }
@@ -288,7 +372,9 @@ switch $step {
     layout {
         # Write the abstract
         set lef [file join $dir $design.lef]
-        write_abstract_lef -bloat_occupied_layers $lef
+        write_abstract_lef -bloat_occupied_layers $lef.draft
+        write_obstructions $lef.draft $lef
+        file delete $lef.draft
         check_view $lef
         check_lef $lef
 
@@ -323,57 +409,49 @@ switch $step {
         write_verilog -include_pwr_gnd $supply_netlist
         check_view $supply_netlist
 
+        # Name the layer map for the GDS
+        say "layer map [setting KLAYOUT_TECH_FILE]"
+
         # Copy or extract the parasitics
-        set extracted ""
-        foreach corner {slow fast} {
-            set input [spef_input $corner]
-            if {[given $input]} {
-                set source $::env($input)
-                if {![file isfile $source] || [file size $source] == 0} { fail "no SPEF at $source ($input)" }
-                file copy -force $source [spef_view $corner]
-                say "copied $source"
-                check_view [spef_view $corner]
-            } elseif {[estimated $corner]} {
-                say "the $corner SPEF will be written from placement estimates"
-            } elseif {$extracted ne ""} {
-                file copy -force $extracted [spef_view $corner]
-                say "the $corner SPEF is the same extraction, since the RC rules have one corner"
-                check_view [spef_view $corner]
-            } else {
-                set rules [setting RCX_RULES]
-                define_process_corner -ext_model_index 0 X
-                extract_parasitics -ext_model_file $rules
-                write_spef [spef_view $corner]
-                # Remove the total-capacitance report that extraction leaves in
-                # the session's folder, which is the flow's own.
-                file delete -force [file join [pwd] $design.totCap]
-                say "extracted the $corner SPEF with $rules"
-                check_view [spef_view $corner]
-                set extracted [spef_view $corner]
-            }
+        set rules [setting RCX_RULES]
+        set channel [open $rules]
+        set models [regexp -all -line {^DensityModel\s} [read $channel]]
+        close $channel
+        if {$models != 1} { fail "[file tail $rules] holds $models extraction corners, and the views carry one SPEF" }
+        if {[given HANDOFF_SPEF]} {
+            set source $::env(HANDOFF_SPEF)
+            if {![file isfile $source] || [file size $source] == 0} { fail "no SPEF at $source" }
+            file copy -force $source $spef
+            say "copied $source"
+            check_view $spef
+        } elseif {$estimated} {
+            say "the SPEF will be written from placement estimates"
+        } else {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $rules
+            write_spef $spef
+            # Remove the total-capacitance report that extraction leaves in
+            # the session's folder, which is the flow's own.
+            file delete -force [file join [pwd] $design.totCap]
+            say "extracted the SPEF with $rules"
+            check_view $spef
         }
     }
     slow -
+    typical -
     fast {
         # Read the corner alone
-        # With both corners loaded, write_timing_model gives the fast view the
-        # slow corner's clock-to-output delays.
+        # With several corners loaded, write_timing_model gives the fast view
+        # the slow corner's clock-to-output delays.
         set corner $step
         read_libraries $corner
-        if {[estimated $corner]} {
-            source [setting LAYER_PARASITICS_FILE]
-            estimate_parasitics -placement -spef_file [spef_view $corner]
-            say "parasitics from placement estimates"
-            check_view [spef_view $corner]
-        } else {
-            read_spef [spef_view $corner]
-            say "read [file tail [spef_view $corner]]"
-        }
+        read_parasitics
         read_constraints [file join [setting PROJECT_ROOT] constraints ${design}_func.sdc] 1
 
         # Write the timing model
         set model [file join $dir ${design}_$corner.lib]
         write_timing_model -library_name ${design}_$corner -cell_name $design $model
+        finish_model $model
         check_view $model
         check_model $model
     }
@@ -386,17 +464,7 @@ switch $step {
         foreach corner {slow fast} {
             read_libraries $corner -corner $corner
         }
-        if {[estimated slow] || [estimated fast]} {
-            source [setting LAYER_PARASITICS_FILE]
-            estimate_parasitics -placement
-            say "parasitics from placement estimates"
-        }
-        foreach corner {slow fast} {
-            if {![estimated $corner]} {
-                read_spef -corner $corner [spef_view $corner]
-                say "read [file tail [spef_view $corner]] for the $corner corner"
-            }
-        }
+        read_parasitics slow fast
         read_constraints [file join [setting PROJECT_ROOT] constraints ${design}_$step.sdc] 0
 
         # Write the constraints
