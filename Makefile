@@ -45,7 +45,7 @@ ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 	four-state test-four-state scan-shift test-scan-shift handoff signoff own-checks \
 	check-final test-check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
 	test-stage-margin clock-report test-clock-report handoff-check test-handoff-check \
-	pin_order ci function early picture clean FORCE
+	ir-placed pin_order ci function early picture clean FORCE
 all: place
 
 # Content stamps
@@ -248,6 +248,16 @@ handoff: $(RESULTS)/6_final.odb
 	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF_SLOW=$(RESULTS)/6_final.spef \
 	HANDOFF_SPEF_FAST=$(RESULTS)/6_final.spef HANDOFF_GDS=$(RESULTS)/6_final.gds \
 	HANDOFF_DIR=$(WORK)/handoff scripts/handoff_views.sh $(ORFS)
+
+# Static IR drop estimate on a placed database
+# A design-time estimate with an earlier sign-off run's instance power, not the
+# sign-off's IR check.
+IR_ODB ?= $(RESULTS)/3_place.odb
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+ir-placed:
+	@mkdir -p $(WORK)/ir_placed
+	IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_DIR=$(WORK)/ir_placed \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/ir_placed.tcl 2>&1 | tee $(WORK)/ir_placed/ir_placed.log
 
 # Read-back check of the hand-off views
 # The views are read back once each and held to the RTL's ports and the die.

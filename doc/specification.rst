@@ -478,14 +478,12 @@ M1 to M7       signals
 M4, M6         east pins
 M5             clock wiring, macro straps joined to the macros' M4 supply pins
 M5, M6         power straps
-M8, M9         power mesh only, M9 straps at a pitch of 40 um or less, block
+M8, M9         power mesh only, one strap of each net every 20 um, block
                supply pins on M9
 =============  ================================================================
 
-The static drop must stay within 3% on each rail, with each macro taken at
-3 mW while accessed and all fourteen active, which puts 42 mW in the macros
-alone. The block is flat, so the whole limit applies at this one level. An M9
-pitch of 100 um exceeds the limit, which is why the pitch is bounded.
+The block is flat, so the whole static drop limit of 3% applies at this one
+level. "Power grid" below sizes the straps.
 
 Sizes and margins
 -----------------
@@ -593,6 +591,95 @@ its middle third of 95 um, at 0.77 um.
 
 The 1,024 wires that cross columns B and C on M6 take about a quarter of the
 4,550 M6 tracks across the 291.6 um height.
+
+Power grid
+~~~~~~~~~~
+
+The static drop on each rail must stay within 3% of 0.7 V, or 21 mV, at the
+typical corner with the bench workload's power. Each macro is taken at its
+modelled power plus 3 mW for its array, about 5.35 mW, with all fourteen
+active (estimate). The block's M9 straps are its supply pins and the sign-off
+feeds the grid from them, so the drop that a cell sees is what the layers and
+vias between M9 and its rail take.
+
+The regions draw the following currents, from the power of run r13 at 0.7 V.
+The whole block draws 102.4 mW, or 146 mA.
+
+=================================  ==========  ============  ================
+Load                               Power (mW)  Current (mA)  Density (uA/um2)
+=================================  ==========  ============  ================
+one macro                          5.35        7.6           4.9
+cells of the control strip         3.3         4.7           0.6
+cells of channel AB                9.9         14.1          1.6
+cells in the gap of column C       4.0         5.8           1.9
+cells of the east region           7.1         10.2          1.0
+=================================  ==========  ============  ================
+
+A strap of width w and sheet resistance Rs at a pitch p, fed at points a
+distance L apart and loaded evenly at a density J, drops J p Rs L² / (8 w)
+at mid-span. Each layer is fed where it crosses the straps of the layer
+above, so L is that layer's pitch per net. The macros set the sizes over the
+columns and the gap of column C sets them elsewhere. The computed drop below
+is the larger of the two, and the budget leaves room for local density peaks.
+
+================  ==========  =============  ============  ========  ======
+Layer             Width (um)  Pitch per net  Share of      Computed  Budget
+                              (um)           tracks        (mV)      (mV)
+================  ==========  =============  ============  ========  ======
+M9                1.8         20             power only    0         0
+M8                1.8         20             power only    1.1       2.0
+M7                0.544       20, over       6%, over      2.0       3.0
+                              macros 10.8    macros 11%
+M6                0.288       5.4            12%           0.7       1.5
+M5                0.12        5.4, over      5%, over      0.2       1.0
+                              macros 2.7     macros 11%
+M1, M2 rails      0.018       0.54           one per row   0.1       2.0
+V2 to V4 stacks               5.4                          0.1       1.0
+V5 to V8 arrays                                            0.6       1.0
+total                                                      4.8       11.5
+================  ==========  =============  ============  ========  ======
+
+The budget of 11.5 mV is 1.6% and leaves 9.5 mV. That margin covers what a
+placed database lacks (the clock tree and hold buffers, 4.9 mW in run r13)
+and the difference between the placed estimate and the sign-off. The share of
+tracks counts the tracks that the straps of both nets cover, with their
+spacing. The figure for V5 to V8 is the largest sum over those via levels on
+the paths traced in run r15a's placed database.
+
+Every rail needs its via stack at each M5 strap that it crosses. A macro's
+top edge lies 0.09 um above a row boundary, so with the macro grid's halo at
+2 um the core's M5 straps in a gap began 0.02 um below the first VDD rail
+above the macro. The grid generator removed the via stacks on that rail
+(warning PDN-0195, 72 times in runs r13 and r15a), and the rail was fed only
+from the ends of its row, up to 35 um away. At the worst point of run r13
+that rail took 18.7 of the 26.3 mV. The macro grid's top halo is therefore
+1.8 um, while the placement halo stays 2 um.
+
+You can estimate the drop on a placed database before a whole run with
+``scripts/ir_placed.tcl``. It gives each instance its power from an earlier
+run's sign-off power table by name (a cell that has no match takes the mean
+of its master), adds the 3 mW to each macro, uses the kit's layer and via
+resistances and feeds the grid from the M9 straps. It is a design-time
+estimate and not the sign-off's check.
+
+=================================  ===============  ===============
+Database                           VDD              VSS
+=================================  ===============  ===============
+run r13 final, sign-off            26.3 mV, 3.76%   14.1 mV, 2.02%
+run r13 placed                     23.3 mV, 3.33%   13.6 mV, 1.94%
+run r15a placed                    17.4 mV, 2.49%   5.9 mV, 0.84%
+run r15b placed                    9.8 mV, 1.40%    4.5 mV, 0.64%
+run r15a placed, 1.8 um top halo   4.2 mV, 0.60%    5.9 mV, 0.84%
+run r15b placed, 1.8 um top halo   4.2 mV, 0.60%    4.5 mV, 0.64%
+=================================  ===============  ===============
+
+Runs r13, r15a and r15b all built their grids with the 2 um halo, and run r13
+had straps of each net every 40 um on M8 and M9. For the last two rows the
+grid of the placed database was rebuilt with the 1.8 um top halo. A placed
+database lacks the clock tree and hold buffers, and cells move after
+placement, so the estimate reads low. On run r13 it read 3.0 mV below the
+sign-off on VDD and 0.5 mV below on VSS. With the 1.8 um halo the worst drop
+is at a macro in column B, and no pin reads more than 4.2 mV.
 
 Read path
 ~~~~~~~~~
