@@ -380,14 +380,19 @@ x (um)      Region           Contents
 ==========  ===============  ==================================================
 
 The writeback buffer and the write scheduler are placed in the gap of column
-C, on the path of both write buses. Columns A and B each hold five macros,
-spread over the whole height at a pitch of 60.48 um. The gaps of 13.7 um
-between them carry M2 and M4 across the columns, which above a macro offer
-only M6 east to west, and they take the repeaters. Column C holds four
-macros at a pitch of 51.84 um, and its gap of 93.6 um is what remains of the
-291.6 um height. The 1,024 wires between channel AB and the east region (two
-read OR trees and two write buses of 256 bits) cross columns B and C on M6
-above the macros and on M2 to M7 in the gaps.
+C, on the path of both write buses. Column C holds four macros at a pitch of
+51.84 um, and its gap of 93.6 um is what remains of the 291.6 um height.
+Columns A and B each hold five macros at the same pitch, three stacked from
+the north edge (threads 0 to 2) and two from the south edge (threads 3 and
+4), which leaves one crossing gap of 42.5 um (core y 98.6 to 141.1 um) in line
+with the lower half of column C's gap. The 1,024 wires between channel AB
+and the east region (two read OR trees and two write buses of 256 bits)
+cross columns B and C on M6 above the macros, and on M2 to M7 in the gaps.
+Above a macro only M6 runs east to west. With the five macros spread evenly
+and gaps of 13.7 um (run r13), the crossing came down onto the pin edges of
+the middle macros, and detailed route left its markers there. With the one
+gap the global route's overflowing gcells at its fifth pass fell from 2,481
+to 675 and its wire from 1,928,569 to 1,784,852 um (runs r13 and r15b).
 
 ============================  ==============
 Region                        Cell density

@@ -46,15 +46,15 @@ set column_c [expr {$column_b + $site * round(($width + $back_gap) / $site)}]
 set pitch [expr {$row_grid * ceil(($height + 2 * $halo) / $row_grid)}]
 set top [expr {$core_y + $row_grid * floor(($core_height - $height) / $row_grid)}]
 
-# Spread columns A and B over the whole height
-# Above a macro only M6 runs east to west, and the wires between channel AB
-# and the east region overflowed it at mid height. The gaps between the five
-# macros give them M2 and M4 as well.
-set spread_pitch [expr {$row_grid * floor(($top - $core_y) / 4 / $row_grid)}]
-set slots {}
-for {set slot 0} {$slot < 5} {incr slot} {
-    lappend slots [expr {$top - $slot * $spread_pitch}]
-}
+# Stack columns A and B around a crossing gap
+# Above a macro only M6 runs east to west. The wires between channel AB and
+# the east region (both write buses and the partial read results) cross
+# column B near mid height, where column C's gap holds the writeback buffer.
+# With the five banks spread evenly, they came down onto the pin edges of the
+# middle banks, and detailed route left its markers there (run r13). Three
+# banks stack from the top and two from the bottom, so that the crossing has
+# a gap of about 42 um with M2, M4 and M6 and no bank pins beside it.
+set slots [list $top [expr {$top - $pitch}] [expr {$top - 2 * $pitch}] [expr {$core_y + $pitch}] $core_y]
 
 # Place the banks
 proc place_bank {inst x y orient halo} {
