@@ -65,7 +65,7 @@ say "parasitics $spef, corner $scene"
 set file [open $snapshot]
 gets $file header
 set columns [csv_fields $header]
-foreach column {net length_um cap_fF wire_cap_fF wire_delay_ps} {
+foreach column {net length_um sinks cap_fF wire_cap_fF wire_delay_ps} {
     set index($column) [lsearch -exact $columns $column]
     if {$index($column) < 0} { give_up "$snapshot has no column $column" }
 }
@@ -77,7 +77,7 @@ while {[gets $file line] >= 0} {
         give_up "$snapshot line $row cannot be read: $line"
     }
     set values {}
-    foreach column {length_um cap_fF wire_cap_fF wire_delay_ps} {
+    foreach column {length_um sinks cap_fF wire_cap_fF wire_delay_ps} {
         set value [lindex $fields $index($column)]
         if {![string is double -strict $value]} { give_up "$snapshot line $row has $column '$value'" }
         lappend values $value
@@ -135,12 +135,12 @@ dict for {name values} $estimates {
             $edges finish
         }
     }
-    lassign $values length cap_estimate wire_cap_estimate delay_estimate
+    lassign $values length sinks cap_estimate wire_cap_estimate delay_estimate
     set cap [sta::capacitance_sta_ui [$net capacitance $scene max]]
     set delay [sta::time_sta_ui $delay]
     lappend rows [list $name $length $cap_estimate $cap [relative_error $cap_estimate $cap] \
         $wire_cap_estimate $wire_cap [relative_error $wire_cap_estimate $wire_cap] \
-        $delay_estimate $delay [relative_error $delay_estimate $delay]]
+        $delay_estimate $delay [relative_error $delay_estimate $delay] $sinks]
 }
 say "measured [llength $rows] nets in [expr {[clock seconds] - $start}] s"
 
@@ -151,7 +151,7 @@ if {[info exists ::env(RC_NETS_CSV)] && $::env(RC_NETS_CSV) ne ""} {
     foreach row $rows {
         set name [lindex $row 0]
         if {[regexp {[,"]} $name]} { set name "\"[string map {\" \"\"} $name]\"" }
-        puts $file [join [list $name {*}[lmap value [lrange $row 1 end] { format %.4g $value }]] ,]
+        puts $file [join [list $name {*}[lmap value [lrange $row 1 10] { format %.4g $value }]] ,]
     }
     close $file
     say "joined nets written to $::env(RC_NETS_CSV)"
@@ -184,6 +184,32 @@ foreach {label column graded} {"capacitance" 4 1 "wire delay" 10 1 "wire capacit
     say [format "%-24s median %6.2f%%  90th %6.2f%%  bias %+6.2f%%  (limits %.0f%% and %.0f%%) %s" \
         $label $median $p90 [percentile $signed 0.5] $median_limit $p90_limit $verdict]
     if {$verdict eq "FAIL"} { incr failures }
+}
+
+# Break the errors down by length and fanout
+# Not graded. The groups show where the spread comes from.
+say "errors by group, median and 90th percentile of the size and the median of the sign:"
+set groups {}
+foreach {label low high} {"length 20-25 um" 20 25 "length 25-50 um" 25 50 "length 50-90 um" 50 90 \
+        "length 90-200 um" 90 200 "length over 200 um" 200 1e9} {
+    lappend groups $label [lmap row $rows { if {[lindex $row 1] > $low && [lindex $row 1] <= $high} { set row } else continue }]
+}
+foreach {label low high} {"fanout 1" 1 1 "fanout 2-3" 2 3 "fanout 4-7" 4 7 "fanout 8 and more" 8 1e9} {
+    lappend groups $label [lmap row $rows { if {[lindex $row 11] >= $low && [lindex $row 11] <= $high} { set row } else continue }]
+}
+foreach {label members} $groups {
+    if {![llength $members]} {
+        say [format "  %-20s      0 nets" $label]
+        continue
+    }
+    set figures {}
+    foreach column {4 10} {
+        set errors [lsort -real [lmap row $members { expr {abs([lindex $row $column])} }]]
+        set signed [lsort -real [lmap row $members { lindex $row $column }]]
+        lappend figures [percentile $errors 0.5] [percentile $errors 0.9] [percentile $signed 0.5]
+    }
+    say [format "  %-20s %6d nets  capacitance %6.2f%% %6.2f%% %+6.2f%%  wire delay %6.2f%% %6.2f%% %+6.2f%%" \
+        $label [llength $members] {*}$figures]
 }
 
 # List the worst nets
