@@ -721,6 +721,21 @@ The scale is the same on every layer, because the error was measured per net
 and not per layer. M8 and M9 take the extraction rules' values. Each final run
 measures the result against the target (runs/rc_correlation.txt).
 
+Per-layer values derived from the kit's extraction rules, at the spacing that
+run r13's routed nets see, were tried on run r13's placement without a new
+run (estimate). They match the extracted wire R to 0.02% and each net's
+extracted capacitance to 3.1% at the median once the net's own neighbours
+are known. Across nets, however, capacitance follows how much of a net's
+wire has metal one track away, which the estimate cannot know: nets with
+less than a fifth of their wire beside other metal extract 64% below the
+estimate at the median (runs/rc_breakdown.txt). The extraction also places
+each segment's coupling capacitance at its far end, which raises the
+extracted delay of long runs. With the kit's values the capacitance error
+would be 7.66% at the median and 18.95% at the 90th percentile, and the
+wire delay error 26.30% and 43.05%, against 6.44%, 21.97%, 14.40% and 36.06%
+with the present scale. The set-up therefore keeps the scale, and the
+correlation target stays open.
+
 Latency
 ~~~~~~~
 
