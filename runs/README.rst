@@ -56,6 +56,12 @@ r14f   f7559b1  global route     -82.7     -          met     0         -      -
                 probe, small
                 gated trees
                 rebuilt
+r15a   d61043a  clock tree,      -101.0    -          -       -         -      -           -
+                stopped by hand
+                in setup repair
+r15b   d61043a  global route     -45.3     -0.703     met     0         -      69,359      9,674
+                with repair,                                                   routed      routed
+                crossing gap                                                   globally    globally
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -86,3 +92,18 @@ Records:
 - r14: the intake queue's clock leaves rebuilt by distance under each small
   clock gate, at the clock tree and through global route
   (``r14_queue_clock_probe.rst``)
+- r15: the 3:2 die, the denser upper grid, HB delay cells for hold and the
+  crossing gap in columns A and B, through global route
+  (``r15_crossing_gap.rst``)
+
+Hold buffers inserted by each stage's repair (the routed ECO inserts none):
+
+=====  ===========  ============  =====================================
+Run    Clock tree   Global route  Note
+=====  ===========  ============  =====================================
+r09    -            -             20,992 in all at global route
+r13    6,585        3,121         9,706 in all
+r14f   6,380        1,348         small gated trees rebuilt
+r15b   2,860        233           HB delay cells at the clock tree
+=====  ===========  ============  =====================================
+
