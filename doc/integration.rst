@@ -59,10 +59,11 @@ Outline and pins
 The die of run r13 is 198.72 x 295.92 um with the core of 194.40 x 291.60 um
 at a margin of 2.16 um on every side. From commit d61043a on, the die is
 198.72 x 298.08 um, so that the die itself has the 3:2 aspect. The core stays
-194.40 x 291.60 um, with margins of 2.16 um east and west and 3.24 um north and
-south. No run has finished with this outline yet. The figures for it below
-are computed, and run r15a, which had reached placement but not finished,
-placed its pins and supply straps exactly there.
+194.40 x 291.60 um, with margins of 2.16 um east, west and south and 4.32 um
+north, so that the core's corner stays on the routing tracks' grid. (Runs
+r15a and r15b had 3.24 um north and south, which put the macros' pins half a
+track off their tracks.) No run has finished with this outline yet, and the
+figures for it below are computed.
 
 =====================  =================  =========================
 Item (um)              Run r13            From commit d61043a,
@@ -70,7 +71,7 @@ Item (um)              Run r13            From commit d61043a,
 =====================  =================  =========================
 die                    198.72 x 295.92    198.72 x 298.08
 core                   194.40 x 291.60    194.40 x 291.60
-core origin            (2.16, 2.16)       (2.16, 3.24)
+core origin            (2.16, 2.16)       (2.16, 2.16)
 west pin band          98.64 to 197.28    99.36 to 198.72
 east pin span          2.00 to 293.92     2.00 to 296.08
 =====================  =================  =========================

@@ -313,6 +313,33 @@ of a send is presented before the edge after its op_last beat is sampled.
 mr_ready comes from a register and is low during the port reset and while the
 two-entry message-return buffer cannot take another beat.
 
+Return flow control
+~~~~~~~~~~~~~~~~~~~
+
+Because mr_valid reaches the ready logic only through its capture register,
+the block counts a beat that may be accepted at an edge as already buffered.
+mr_ready is low in the clock after edge E when, after E, the buffer holds two
+returns, or holds one return while mr_ready was high in the clock before E. A
+return with all or none of its dword enables set, whose macro and bus are free,
+is written straight from its capture register and never enters the buffer, so
+mr_ready falls only while returns are held in the buffer.
+
+A buffered return is written into its macro only in a clock in which no write
+ahead of it in the claim order (see "Requests that meet") can take that macro.
+The Carronade-TA specification lists the claim rules in full, section
+"Writeback buffer occupancy". A partial ALU write holds its macro for two clocks, so partial writebacks to
+one macro sampled every second clock keep the macro claimed in every clock. A
+thread that issues ALU instructions back to back, each with one destination
+register of the same parity and partial dword enables, and whose writebacks
+follow at a fixed delay, reaches that rate for as long as its stream lasts.
+Returns to that macro wait the whole time, and when both buffered returns wait
+in this way, mr_ready stays low with them.
+
+There is therefore no upper bound on how long mr_ready stays low under legal
+traffic. The message unit must hold a beat on mr_valid for as long as mr_ready
+is low and must not drop or time out a return. The block takes every return
+once the ALU writebacks to the macros of the buffered returns stop.
+
 Writes
 ~~~~~~
 

@@ -246,6 +246,85 @@ freed at the edge at which its write reaches the macro. There are eight slots
 and eight buffer entries, so no writeback can be lost. Because every ALU entry
 holds at least one slot, the eight ALU entries never run out before the slots.
 
+Writeback buffer occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writeback buffer has eight entries, one for each writeback slot, but legal
+traffic never holds more than six writes in it. A new write takes the lowest
+free entry, so entries 6 and 7 are never used. The bench holds six writes in
+the buffer, and a model check of the write path shows that seven cannot be
+reached.
+
+Writes arrive by the rules of the Carronade-TA interface:
+
+- At most one ALU writeback is sampled in a clock, and the port has no ready.
+- Each writeback holds one of the eight slots from the grant of its
+  instruction until the write scheduler claims its write. The buffer can
+  therefore hold a write only while its slot is held, except a partial write in
+  its write half, whose slot was freed one clock earlier.
+- A freed slot comes back as a writeback seven edges after the clock of the
+  claim at the earliest. The slot is free at the next edge, a waiting writer
+  with no source is granted one edge later, its single beat is sampled four
+  edges after the grant and its writeback one edge after that. Slots claimed in
+  the six clocks before an edge therefore hold no write in the buffer at that
+  edge.
+
+Writes leave by the rules of the write scheduler:
+
+- The writeback bus starts at most one write in a clock. It takes the lowest
+  buffer entry that can go and takes the write at the pin only when no entry
+  can.
+- A full write leaves the buffer in the clock in which it is claimed. A full
+  write claimed straight from the pin never enters the buffer.
+- A partial write leaves the buffer one clock after its claim, in the clock of
+  its write half. The bus carries that write half, so in that clock only
+  another partial write, to a different macro, can start.
+- A macro whose read half is in progress, for an ALU write or a message
+  return, takes no new write in that clock.
+- A message return takes a macro only when no ALU write in the buffer or at
+  the pin can go to it in that clock.
+
+While a write waits, the bus claims a write at least once in every three
+clocks. Two idle clocks in a row can follow a partial write when the waiting
+writes are full writes to one macro. These cannot start beside the write half,
+and a message return takes their macro in that clock, so its read half holds
+the macro in the next one.
+
+A count over the six clocks before an edge then gives a first bound. If writes
+waited in all six clocks, at least two were claimed, and their slots are still
+out of the buffer, which leaves six waiting writes and one in its write half.
+If no write waited in one of those clocks, the buffer has gained at most one
+write in each clock since. Either way the buffer holds at most seven writes.
+Seven would need more idle clocks than the rules above allow, and the model
+check below rules it out.
+
+The bench reaches six writes (writes test) with ten writebacks sampled on ten
+consecutive edges, the last two on slots freed seven edges earlier. Three
+partial writebacks to the odd macro of thread 6 keep the bus in write halves,
+so four full writebacks to the odd macro of thread 1 wait, and partial message
+returns to that macro take it in the clocks between. A second case of eight
+writebacks and four returns takes entry 5 without a freed slot.
+
+The model check covered the write path of the frozen RTL (``write_buffer``,
+``write_scheduler``, ``bus_scheduler`` and ``return_port``) under the two
+arrival rules above, with ALU writebacks and message returns of any thread,
+register and dword enables in every clock otherwise. It proved with
+SymbiYosys and ABC's PDR engine that no reachable state holds seven writes,
+and that a waiting write is claimed within three clocks. With a bound of five
+the same check finds the case of six writes. If a freed slot could be used
+again at once, the buffer could fill, so the seven-edge slot loop is what
+holds the bound. The check was run outside the repository and is not kept in
+it.
+
+The bench follows the buffer with a model of the rules above, compares the
+model's mr_ready with the port in every clock and fails when the model holds
+more than six writes.
+
+Because six is the bound, no legal traffic can show a fault that appears only
+when entry 6 or entry 7 is written, or one that leaves the buffer with seven
+working entries. This is the reason given for the mutants of that kind that
+survive.
+
 Message returns
 ~~~~~~~~~~~~~~~
 
@@ -566,16 +645,20 @@ track. The outline is then
 Item                    Size (um)              Area (um2)
 ======================  =====================  ==========
 core                    194.40 x 291.60        56,687
-core margin             2.16 east and west,
-                        3.24 north and south
+core margin             2.16 east, west and
+                        south, 4.32 north
 die                     198.72 x 298.08        59,235
 macro halo              2.0 on every side
 ======================  =====================  ==========
 
 The die is the block's outline in its LEF, so it is 3:2 as well. The margin
-east and west is 2.16 um, and north and south it is the margin that gives the
-die the same aspect, (1.5 x 198.72 - 291.6) / 2 = 3.24 um, a whole number of
-rows. ``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
+is 2.16 um east, west and south, and the north margin of 4.32 um gives the die
+the core's aspect (1.5 x 198.72 - 291.6 - 2.16 = 4.32 um, a whole number of
+rows). The core's corner stays at (2.16, 2.16) um, on the 2.16 um grid from
+the die's origin where the routing tracks start. With 3.24 um at the south
+the macros' M4 pins lay half a track off their tracks, and detailed route
+found no way into the pins of column B (run r15b).
+``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
 ratio, and ``flow/outline.tcl`` derives the core and die from them. The placed
 utilisation of this outline is 54.3% (run r05).
 
@@ -633,18 +716,17 @@ Layer             Width (um)  Pitch per net  Share of      Computed  Budget
 ================  ==========  =============  ============  ========  ======
 M9                1.8         20             power only    0         0
 M8                1.8         20             power only    1.1       2.0
-M7                0.544       20, over       6%, over      2.0       3.0
-                              macros 10.8    macros 11%
+M7                0.544       20             6%            3.6       4.0
 M6                0.288       5.4            12%           0.7       1.5
 M5                0.12        5.4, over      5%, over      0.2       1.0
                               macros 2.7     macros 11%
 M1, M2 rails      0.018       0.54           one per row   0.1       2.0
 V2 to V4 stacks               5.4                          0.1       1.0
 V5 to V8 arrays                                            0.6       1.0
-total                                                      4.8       11.5
+total                                                      6.4       12.5
 ================  ==========  =============  ============  ========  ======
 
-The budget of 11.5 mV is 1.6% and leaves 9.5 mV. That margin covers what a
+The budget of 12.5 mV is 1.8% and leaves 8.5 mV. That margin covers what a
 placed database lacks (the clock tree and hold buffers, 4.9 mW in run r13)
 and the difference between the placed estimate and the sign-off. The share of
 tracks counts the tracks that the straps of both nets cover, with their
@@ -846,10 +928,10 @@ This block's own                Contents
 ==============================  ================================================
 
 The margins of the outline have reasons of their own. The core edges and the
-east and west margins of 2.16 um are multiples of the 0.27 um rows and the
-0.048 um M4 tracks, so that macros on that grid have their pins on track. The
-north and south margins bring the die to the core's aspect, rounded to rows
-(3.24 um for a 3:2 core). The east pins keep 2 um clear at each end of the
+east, west and south margins of 2.16 um are multiples of the 0.27 um rows and
+the 0.048 um M4 tracks, so that macros on that grid have their pins on track.
+The north margin brings the die to the core's aspect, rounded to rows
+(4.32 um for a 3:2 core). The east pins keep 2 um clear at each end of the
 edge and the west pins take the middle third.
 
 Any block of this kind reuses the following:

@@ -8,6 +8,9 @@ package carronade_ta_model_pkg;
   localparam int INTAKE_CREDITS = 2;
   localparam int SEND_SLOTS = 4;
   localparam int BEAT_BYTES = 32;
+  // Most writes that legal traffic can hold in the writeback buffer, from the
+  // specification's "Writeback buffer occupancy"
+  localparam int WRITEBACK_BOUND = 6;
 
   localparam logic [1:0] CLASS_ALU = 2'd0;
   localparam logic [1:0] CLASS_SEND_RESPONSE = 2'd1;
@@ -312,6 +315,198 @@ package carronade_ta_model_pkg;
         value[8*j +: 8] = data[thread][register_index][8*offset +: 8];
         care[j] = known[thread][register_index][offset];
       end
+    endfunction
+  endclass
+
+  // Claims of one write bus by the rules listed in the specification's
+  // "Writeback buffer occupancy". A macro is bit 2t + parity of a mask.
+  class write_bus_model;
+    int          depth;
+    bit          valid [];
+    bit          reading [];
+    bit          partial [];
+    logic [13:0] target [];
+    bit          read_valid;
+    logic [13:0] read_target;
+    int          read_entry;
+
+    // Results of the last step
+    logic [13:0] wanted;
+    bit          lost;
+
+    function new(int depth);
+      this.depth = depth;
+      valid = new[depth];
+      reading = new[depth];
+      partial = new[depth];
+      target = new[depth];
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (valid[i]) begin
+        valid[i] = 0;
+        reading[i] = 0;
+        partial[i] = 0;
+        target[i] = '0;
+      end
+      read_valid = 0;
+      read_target = '0;
+      read_entry = -1;
+      wanted = '0;
+      lost = 0;
+    endfunction
+
+    function int occupancy();
+      int count;
+      count = 0;
+      foreach (valid[i]) count += valid[i];
+      return count;
+    endfunction
+
+    // Lowest entry a write at the pin would take, or -1 when none is free
+    function int free_entry();
+      for (int i = 0; i < depth; i++) if (!valid[i]) return i;
+      return -1;
+    endfunction
+
+    // Candidates of this clock, and the macros that they claim
+    function void offer(bit push, bit push_partial, logic [13:0] push_target, logic [13:0] blocked,
+                        output int pick);
+      pick = -1;
+      wanted = '0;
+      for (int i = 0; i <= depth; i++) begin
+        bit present;
+        bit is_partial;
+        logic [13:0] aim;
+        present = (i < depth) ? valid[i] && !reading[i] : push;
+        is_partial = (i < depth) ? partial[i] : push_partial;
+        aim = (i < depth) ? target[i] : push_target;
+        if (present && (aim & blocked) == '0 && (!read_valid || is_partial)) begin
+          wanted |= aim;
+          if (pick < 0) pick = i;
+        end
+      end
+    endfunction
+
+    // Pick, release and take the write at the pin, as at the clock edge
+    function void advance(bit push, bit push_partial, logic [13:0] push_target, int pick);
+      bit write_next;
+      bit pick_partial;
+      int push_entry;
+      int release_entry;
+      int start_read;
+      bit push_taken;
+      logic [13:0] pick_target;
+
+      pick_partial = pick >= 0 && ((pick < depth) ? partial[pick] : push_partial);
+      pick_target = (pick < 0) ? '0 : (pick < depth) ? target[pick] : push_target;
+      write_next = read_valid || (pick >= 0 && !pick_partial);
+      push_entry = push ? free_entry() : -1;
+      release_entry = -1;
+      push_taken = 0;
+      if (write_next) begin
+        if (read_valid) release_entry = read_entry;
+        else if (pick < depth) release_entry = pick;
+        else push_taken = 1;
+      end
+      start_read = -1;
+      if (pick_partial) start_read = (pick == depth) ? push_entry : pick;
+
+      lost = push && !push_taken && push_entry < 0;
+      if (release_entry >= 0) begin
+        valid[release_entry] = 0;
+        reading[release_entry] = 0;
+      end
+      if (push && !push_taken && push_entry >= 0) begin
+        valid[push_entry] = 1;
+        partial[push_entry] = push_partial;
+        target[push_entry] = push_target;
+      end
+      if (start_read >= 0) reading[start_read] = 1;
+      read_valid = pick_partial;
+      read_target = pick_partial ? pick_target : '0;
+      read_entry = start_read;
+    endfunction
+  endclass
+
+  // Writeback buffer, message-return buffer and mr_ready, fed with the writes
+  // sampled at the pins
+  class write_path_model;
+    write_bus_model writeback;
+    write_bus_model message;
+    bit             wb_push;
+    bit             wb_push_partial;
+    logic [13:0]    wb_push_target;
+    bit             mr_push;
+    bit             mr_push_partial;
+    logic [13:0]    mr_push_target;
+    bit             mr_ready;
+    int             deepest;
+    int             most;
+
+    function new(int writeback_depth = 8, int message_depth = 2);
+      writeback = new(writeback_depth);
+      message = new(message_depth);
+      deepest = -1;
+      most = 0;
+      reset_ports();
+    endfunction
+
+    function void reset_ports();
+      wb_push = 0;
+      mr_push = 0;
+      mr_ready = 0;
+    endfunction
+
+    static function logic [13:0] macro(int thread, int register_index, logic [7:0] dword_enable);
+      logic [13:0] mask;
+      mask = '0;
+      if (dword_enable != 8'h00) mask[2 * thread + register_index % 2] = 1'b1;
+      return mask;
+    endfunction
+
+    static function bit is_partial(logic [7:0] dword_enable);
+      return dword_enable != 8'h00 && dword_enable != 8'hff;
+    endfunction
+
+    // One clock edge: the claims of the clock before it, then the writes
+    // sampled at it. port_reset and core_reset are the block's resets at
+    // this edge.
+    function void edge_step(bit port_reset, bit core_reset,
+                            bit wb_sampled, int wb_thread, int wb_register, logic [7:0] wb_enable,
+                            bit mr_sampled, int mr_thread, int mr_register, logic [7:0] mr_enable);
+      int wb_pick;
+      int mr_pick;
+      int held;
+      logic [13:0] half_busy;
+
+      half_busy = writeback.read_target | message.read_target;
+      writeback.offer(wb_push, wb_push_partial, wb_push_target, half_busy, wb_pick);
+      message.offer(mr_push, mr_push_partial, mr_push_target, half_busy | writeback.wanted, mr_pick);
+      writeback.advance(wb_push, wb_push_partial, wb_push_target, wb_pick);
+      message.advance(mr_push, mr_push_partial, mr_push_target, mr_pick);
+      held = message.occupancy() + mr_ready;
+      if (core_reset) begin
+        writeback.clear();
+        message.clear();
+      end
+
+      for (int i = 0; i < writeback.depth; i++)
+        if (writeback.valid[i] && i > deepest) deepest = i;
+      if (writeback.occupancy() > most) most = writeback.occupancy();
+
+      if (port_reset) begin
+        reset_ports();
+      end else begin
+        mr_push = mr_sampled && mr_ready;
+        mr_ready = held <= 1;
+        wb_push = wb_sampled;
+      end
+      wb_push_partial = is_partial(wb_enable);
+      wb_push_target = macro(wb_thread, wb_register, wb_enable);
+      mr_push_partial = is_partial(mr_enable);
+      mr_push_target = macro(mr_thread, mr_register, mr_enable);
     endfunction
   endclass
 

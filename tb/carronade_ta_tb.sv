@@ -679,6 +679,7 @@ module carronade_ta_tb;
       masks = '{8'h3f, 8'hf0, 8'h1e, 8'h7f, 8'hfe, 8'h30, 8'h5d};
       for (int t = 0; t < THREADS; t++) buffer_burst(t, 40 + t % 2, masks[t]);
     end
+    buffer_depth();
   endtask
 
   // Release eight held partial writebacks to one macro on consecutive edges.
@@ -694,6 +695,111 @@ module carronade_ta_tb;
     wait_idle("buffer burst");
     read_back(thread, first_register, 16);
     wait_idle("buffer burst read back");
+  endtask
+
+  // Writeback or return held for a given offset in a release plan. A late
+  // writeback belongs to a writer that waits for a writeback slot.
+  typedef enum int {PLAN_WRITEBACK, PLAN_RETURN, PLAN_LATE} plan_kind_t;
+
+  typedef struct {
+    int         offset;
+    plan_kind_t kind;
+    int         thread;
+    int         register_index;
+    logic [7:0] enable;
+  } release_t;
+
+  // Hold the writebacks and returns of a plan, then release each one for the
+  // edge after its offset. Returns are held from one-register sends.
+  task automatic run_plan(release_t plan [$]);
+    int position;
+    int saved_min;
+    int saved_max;
+    saved_min = pipe.delay_min;
+    saved_max = pipe.delay_max;
+    pipe.delay_min = 1;
+    pipe.delay_max = 1;
+
+    foreach (plan[k]) begin
+      case (plan[k].kind)
+        PLAN_RETURN: begin
+          message_unit.hold_response(plan[k].thread, plan[k].register_index, plan[k].enable);
+          push(generator.request(plan[k].thread, plan[k].register_index, 1));
+        end
+        PLAN_WRITEBACK: begin
+          pipe.hold_writeback(plan[k].thread, plan[k].register_index, plan[k].enable);
+          push(generator.writer(plan[k].thread, plan[k].register_index, 1));
+        end
+        default: ;
+      endcase
+    end
+    foreach (plan[k])
+      if (plan[k].kind == PLAN_RETURN) wait_held_response(plan[k].thread, plan[k].register_index);
+      else if (plan[k].kind == PLAN_WRITEBACK) wait_held_writeback(plan[k].thread, plan[k].register_index);
+
+    // Queue the late writers, which wait for a free slot
+    foreach (plan[k])
+      if (plan[k].kind == PLAN_LATE) begin
+        pipe.hold_writeback(plan[k].thread, plan[k].register_index, plan[k].enable);
+        push(generator.writer(plan[k].thread, plan[k].register_index, 1));
+      end
+    tick(20);
+
+    position = 0;
+    for (int step = 0; position < plan.size(); step++) begin
+      while (position < plan.size() && plan[position].offset == step) begin
+        if (plan[position].kind == PLAN_RETURN)
+          message_unit.release_response(plan[position].thread, plan[position].register_index);
+        else
+          pipe.release_writeback(plan[position].thread, plan[position].register_index);
+        position++;
+      end
+      tick();
+    end
+    wait_idle("release plan");
+    pipe.delay_min = saved_min;
+    pipe.delay_max = saved_max;
+
+    foreach (plan[k]) read_back(plan[k].thread, plan[k].register_index, 1);
+    wait_idle("release plan read back");
+  endtask
+
+  // Release writebacks and returns on the edges of the two cases in the
+  // specification's "Writeback buffer occupancy". Partial writes keep the bus
+  // busy while full writes wait, and message returns take the macros of the
+  // waiting writes in between.
+  task automatic buffer_depth();
+    release_t plan [$];
+    int       most;
+
+    // eight writebacks: entry 5 is taken
+    note("writes: eight writebacks and four returns released to reach buffer entry 5");
+    monitor.writes.deepest = -1;
+    plan = '{'{2, PLAN_RETURN, 4, 101, 8'h80}, '{3, PLAN_WRITEBACK, 4, 81, 8'h7f},
+             '{3, PLAN_RETURN, 0, 100, 8'h7f}, '{4, PLAN_WRITEBACK, 0, 80, 8'hff},
+             '{5, PLAN_WRITEBACK, 0, 82, 8'hff}, '{5, PLAN_RETURN, 0, 102, 8'h7f},
+             '{6, PLAN_WRITEBACK, 3, 81, 8'h7f}, '{6, PLAN_RETURN, 0, 104, 8'h80},
+             '{7, PLAN_WRITEBACK, 0, 84, 8'hff}, '{8, PLAN_WRITEBACK, 0, 86, 8'h80},
+             '{9, PLAN_WRITEBACK, 0, 88, 8'h80}, '{10, PLAN_WRITEBACK, 0, 90, 8'h80}};
+    run_plan(plan);
+    if (monitor.writes.deepest < 5)
+      monitor.fail($sformatf("writes: buffer entry %0d reached, entry 5 expected", monitor.writes.deepest));
+
+    // ten writebacks, two of them on slots freed during the plan: the bound
+    note("writes: ten writebacks and four returns released to hold six writes in the buffer");
+    monitor.writes.most = 0;
+    plan = '{'{1, PLAN_WRITEBACK, 3, 80, 8'h7f}, '{2, PLAN_WRITEBACK, 1, 81, 8'hff},
+             '{2, PLAN_RETURN, 1, 101, 8'h7f}, '{3, PLAN_WRITEBACK, 6, 81, 8'h7f},
+             '{3, PLAN_RETURN, 1, 103, 8'h7f}, '{4, PLAN_WRITEBACK, 6, 83, 8'h7f},
+             '{5, PLAN_WRITEBACK, 6, 85, 8'h7f}, '{5, PLAN_RETURN, 1, 105, 8'h7f},
+             '{6, PLAN_WRITEBACK, 1, 83, 8'hff}, '{7, PLAN_WRITEBACK, 1, 85, 8'hff},
+             '{7, PLAN_RETURN, 1, 107, 8'h7f}, '{8, PLAN_WRITEBACK, 1, 87, 8'hff},
+             '{9, PLAN_LATE, 1, 89, 8'h80}, '{10, PLAN_LATE, 0, 80, 8'h80}};
+    run_plan(plan);
+    most = monitor.writes.most;
+    if (most != WRITEBACK_BOUND)
+      monitor.fail($sformatf("writes: buffer held at most %0d writes, %0d expected", most, WRITEBACK_BOUND));
+    note($sformatf("writes: buffer entry %0d reached, %0d writes held at most", monitor.writes.deepest, most));
   endtask
 
   // Shuffle with the bench's own random source
@@ -928,6 +1034,48 @@ module carronade_ta_tb;
 
     // Overlap a move's destination with its own source
     overlapping_move();
+
+    held_off_returns();
+  endtask
+
+  // Hold message return off with partial writebacks to one macro. Thread 2
+  // writes even registers with partial enables at its full issue rate, so the
+  // writeback bus wants the even macro in every clock and the returns of
+  // r40 and r42 wait in the message-return buffer with mr_ready low.
+  task automatic held_off_returns();
+    int saved_min;
+    int saved_max;
+    int saved_partial;
+    int longest_before;
+    saved_min = pipe.delay_min;
+    saved_max = pipe.delay_max;
+    saved_partial = pipe.partial_percent;
+    pipe.delay_min = 1;
+    pipe.delay_max = 1;
+    note("sends: returns to thread 2 held off by its partial writebacks to the same macro");
+    for (int r = 40; r < 44; r++) message_unit.hold_response(2, r, 8'h3c);
+    push(generator.request(2, 40, 4));
+    wait_held_response(2, 43);
+    tick(10);
+    longest_before = monitor.longest_ready_low;
+    monitor.longest_ready_low = 0;
+    pipe.partial_percent = 100;
+    for (int k = 0; k < 160; k++) push(generator.writer(2, 64 + (2 * k) % 64, 1));
+    tick(40);
+    for (int r = 40; r < 44; r++) message_unit.release_response(2, r);
+    wait_idle("held-off returns");
+    tick(4);
+    if (monitor.longest_ready_low < 200)
+      monitor.fail($sformatf("sends: mr_ready low for at most %0d clocks, 200 or more expected",
+                             monitor.longest_ready_low));
+    note($sformatf("sends: mr_ready low for %0d clocks in a row, every return then taken",
+                   monitor.longest_ready_low));
+    if (longest_before > monitor.longest_ready_low) monitor.longest_ready_low = longest_before;
+    read_back(2, 40, 4);
+    wait_idle("held-off returns read back");
+    pipe.delay_min = saved_min;
+    pipe.delay_max = saved_max;
+    pipe.partial_percent = saved_partial;
   endtask
 
   // Arbitration order with credits held at zero, so every head is queued first
@@ -1411,7 +1559,11 @@ module carronade_ta_tb;
       default:    monitor.fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Every return must be taken by the end, however long mr_ready stayed low
     wait_idle("end of test");
+    note($sformatf("done: writeback buffer held at most %0d writes, deepest entry %0d", monitor.writes.most,
+                   monitor.writes.deepest));
+    note($sformatf("done: mr_ready low for at most %0d clocks in a row", monitor.longest_ready_low));
     note($sformatf("done: %0d instructions issued, %0d discarded, %0d beats, %0d writebacks, %0d returns",
                    monitor.issued, monitor.discarded, monitor.beats, monitor.writebacks, monitor.returns));
     note($sformatf("done: %0d operand bytes compared with the model", monitor.compared_bytes));

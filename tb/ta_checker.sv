@@ -63,8 +63,6 @@ module ta_checker
 
   // Clocks allowed after an instruction's first beat for a waiting packet to let in_ready rise
   localparam int RELEASE_SLACK = 6;
-  // Clocks after a message return within which mr_ready may still be low
-  localparam int RETURN_SLACK = 16;
   // Writeback slots of the block
   localparam int WRITEBACK_SLOTS = 8;
   // Clocks without any transfer while work is outstanding
@@ -78,6 +76,8 @@ module ta_checker
   } packet_wait_t;
 
   register_model      registers;
+  write_path_model    writes;
+  int                 writeback_bound = WRITEBACK_BOUND;
   tracked_instruction waiting_list [$];
   tracked_instruction by_serial [int];
   tracked_instruction current = null;
@@ -125,7 +125,8 @@ module ta_checker
   // Counters and figures
   int     next_serial = 0;
   longint last_progress_edge = 0;
-  longint last_return_edge = -1000;
+  int     ready_low_run = 0;
+  int     longest_ready_low = 0;
   longint issued = 0;
   longint discarded = 0;
   longint beats = 0;
@@ -145,8 +146,10 @@ module ta_checker
 
   initial begin
     registers = new();
+    writes = new();
     clear_state();
     trace = $test$plusargs("trace");
+    void'($value$plusargs("writeback_bound=%d", writeback_bound));
   end
 
   bit failed = 0;
@@ -231,6 +234,17 @@ module ta_checker
     return 1;
   endfunction
 
+  // Responses of busy send slots that the message unit has not returned
+  function automatic int returns_owed();
+    int count;
+    count = 0;
+    for (int t = 0; t < THREADS; t++)
+      for (int s = 0; s < SEND_SLOTS; s++)
+        if (slot_busy[t][s])
+          for (int i = 0; i < slot_length[t][s]; i++) count += !slot_returned[t][s][i];
+    return count;
+  endfunction
+
   // Nothing accepted is left unissued, unfreed or unwritten
   function automatic bit quiet();
     if (current != null || waiting_list.size() > 0) return 0;
@@ -245,7 +259,8 @@ module ta_checker
     text = $sformatf("current %0s", current == null ? "none" : "busy");
     for (int t = 0; t < THREADS; t++)
       text = {text, $sformatf(", t%0d queued %0d entries %0d", t, queued(t), intake_entries[t])};
-    text = {text, $sformatf(", writes idle %0d, operand credits %0d", writes_idle(), operand_credits)};
+    text = {text, $sformatf(", writes idle %0d, returns owed %0d, operand credits %0d", writes_idle(), returns_owed(),
+                            operand_credits)};
     return text;
   endfunction
 
@@ -499,7 +514,6 @@ module ta_checker
     slot = int'(mr_tag);
     returns++;
     if (trace) $display("[edge %0d] return thread %0d r%0d tag %0d enable %h", edge_count, mr_thread, mr_reg, mr_tag, mr_dword_en);
-    last_return_edge = edge_count;
     if (thread >= THREADS || !slot_busy[thread][slot])
       fail($sformatf("message return to thread %0d slot %0d that is not busy", thread, slot));
     if (!range_contains(slot_start[thread][slot], slot_length[thread][slot], register_index))
@@ -554,6 +568,25 @@ module ta_checker
       clear_state();
     end
     if (rst_n && in_reset && reset_rise_edge < 0) reset_rise_edge = edge_count;
+
+    // Follow the write path and compare mr_ready with the model
+    begin
+      bit port_reset;
+      bit core_reset;
+      port_reset = in_reset && edge_count >= reset_fall_edge + 2
+                   && (reset_rise_edge < 0 || edge_count <= reset_rise_edge + 3);
+      core_reset = in_reset && edge_count >= reset_fall_edge + 3
+                   && (reset_rise_edge < 0 || edge_count <= reset_rise_edge + 2);
+      if (armed && !in_reset && mr_ready != writes.mr_ready)
+        fail($sformatf("mr_ready %0d, the write path model gives %0d (%0d returns buffered)", mr_ready,
+                       writes.mr_ready, writes.message.occupancy()));
+      writes.edge_step(port_reset, core_reset, wb_valid, int'(wb_thread) % THREADS, int'(wb_reg), wb_dword_en,
+                       mr_valid, int'(mr_thread) % THREADS, int'(mr_reg), mr_dword_en);
+      if (writes.writeback.lost) fail("write path model: writeback lost with every buffer entry taken");
+      if (writes.writeback.occupancy() > writeback_bound)
+        fail($sformatf("writeback buffer holds %0d writes, more than the bound of %0d",
+                       writes.writeback.occupancy(), writeback_bound));
+    end
 
     if (in_reset) begin
       bit forced;
@@ -611,10 +644,11 @@ module ta_checker
         last_progress_edge = edge_count;
       end
 
+      ready_low_run = mr_ready ? 0 : ready_low_run + 1;
+      if (ready_low_run > longest_ready_low) longest_ready_low = ready_low_run;
+
       if (!in_ready && !ready_low_excused())
         fail("in_ready low with no configuration packet waiting");
-      if (!mr_ready && edge_count > last_return_edge + RETURN_SLACK)
-        fail("mr_ready low with the message-return buffer drained");
       if (!quiet() && edge_count > last_progress_edge + PROGRESS_LIMIT)
         fail($sformatf("no progress for %0d clocks: %s", PROGRESS_LIMIT, outstanding()));
     end
