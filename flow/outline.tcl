@@ -37,24 +37,28 @@ set width [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
 set height [expr {$grid * round($width * $aspect / $grid)}]
 
 # Keep the die itself 3:2
-# The die is the block's outline in its LEF. A 2.16 um margin east and west,
-# and north and south the margin that brings the die to the same aspect, so
-# 3.24 um on a 3:2 core.
+# The die is the block's outline in its LEF. The margin is 2.16 um east, west
+# and south, and the north margin brings the die to the core's aspect. The
+# core's corner stays on the 2.16 um grid from the die's origin, from which the
+# routing tracks start: with 3.24 um at the south, the macros' M4 pins lay
+# half a track off their tracks, and detailed route found no way into the
+# pins of column B (DRT-0255, run r15b).
 set margin_x $grid
-set margin_y [expr {($aspect * ($width + 2 * $margin_x) - $height) / 2}]
+set margin_south $grid
+set margin_north [expr {$aspect * ($width + 2 * $margin_x) - $height - $margin_south}]
 set row 0.27
-set margin_y [expr {$row * round($margin_y / $row)}]
+set margin_north [expr {$row * round($margin_north / $row)}]
 puts [format "outline: cells %.0f um2 planned (%.0f synthesised), macros %.0f um2, %.0f%% utilisation" \
     $planned_area $cell_area $macro_area $::env(OUTLINE_UTILIZATION)]
-puts [format "outline: core %.2f x %.2f um (%.0f um2), margin %.2f um east and west, %.2f um north and south" \
-    $width $height [expr {$width * $height}] $margin_x $margin_y]
+puts [format "outline: core %.2f x %.2f um (%.0f um2), margin %.2f um east, west and south, %.2f um north" \
+    $width $height [expr {$width * $height}] $margin_x $margin_north]
 puts [format "outline: die %.2f x %.2f um (%.0f um2), height/width %.4f" \
-    [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] \
-    [expr {($width + 2 * $margin_x) * ($height + 2 * $margin_y)}] \
-    [expr {($height + 2 * $margin_y) / ($width + 2 * $margin_x)}]]
+    [expr {$width + 2 * $margin_x}] [expr {$height + $margin_south + $margin_north}] \
+    [expr {($width + 2 * $margin_x) * ($height + $margin_south + $margin_north)}] \
+    [expr {($height + $margin_south + $margin_north) / ($width + 2 * $margin_x)}]]
 
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_south [expr {$margin_x + $width}] [expr {$margin_south + $height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $width}] [expr {$margin_south + $margin_north + $height}]]
 
 # Repair margins for this stage
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_FLOORPLAN)

@@ -40,18 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
 # M5 straps cross the macro's M4 supply pins and meet the core's M6 straps.
-# Each macro draws about 5.4 mW (estimate) from a 33 um wide area, which one
-# or two M7 straps of the core grid would carry up to 20 um to M8. M7 straps
-# every 10.8 um over the macro take it to M8 directly. Wires cross the columns
-# on M6, so these straps take little from the signals.
 # The top halo of this grid is 1.8 um, not the placement's 2 um. A macro's top
 # edge lies 0.09 um above a row boundary, so at 2 um the core's M5 straps began
 # 0.02 um below the first VDD rail above the macro. pdngen then dropped the via
 # stacks on that rail (PDN-0195), and the rail was fed only from its row's ends.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 1.8}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078
