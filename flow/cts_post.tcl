@@ -76,6 +76,10 @@ dict for {name net_name} $::macro_clock_nets {
     puts [format "cts_post: %s on clknet_macro_%d under %s, %.1f um from the nearest leaf" $name $count [$parent getName] [expr {[lindex $best 0] / double($dbu)}]]
     incr count
 }
+
+# Balance the groups of flip-flops
+source $::env(PROJECT_ROOT)/flow/cts_balance.tcl
+
 estimate_parasitics -placement
 repair_clock_nets
 global_connect
