@@ -194,6 +194,6 @@ if {[hold_lost $hold_before 0.25]} {
 }
 report_slacks after
 if {min([slack_ps min slow], [slack_ps min fast]) < 0} {
-    puts "eco: hold misses need new cells and wiring, which this stage does not make"
+    puts "eco: hold misses left for the hold buffers of flow/eco_cells.tcl"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
