@@ -100,6 +100,63 @@ proc undo_entry {insertion} {
     odb::dbNet_destroy $net
 }
 
+# Split mixed drivers
+# A tree buffer that drives both flip-flops and more of the tree cannot be
+# raised, and its flip-flops were the earliest of all (run r16p). Where they
+# are early, they are moved behind a buffer of their own, which the rounds
+# below can raise.
+proc split_mixed {root master latest} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set pending [list $root]
+    while {[llength $pending]} {
+        set next {}
+        foreach net $pending {
+            set registers {}
+            set cells 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                set name [[$inst getMaster] getName]
+                if {[is_register $inst]} {
+                    lappend registers $load
+                } elseif {[regexp {^ICG} $name]} {
+                    incr cells
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {[regexp {^BUF} $name]} {
+                    incr cells
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+            if {!$cells || ![llength $registers] || $net eq $root} continue
+            set times [lmap load $registers { arrival $load }]
+            if {[tcl::mathfunc::max {*}$times] + 2 * $::stage > $latest} continue
+            set x 0.0
+            set y 0.0
+            foreach load $registers {
+                lassign [$load getAvgXY] found load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+            }
+            set buffer [odb::dbInst_create $block $master clkbuf_balance_split_$split]
+            set leaf [odb::dbNet_create $block clknet_balance_split_$split]
+            $leaf setSigType CLOCK
+            foreach load $registers {
+                $load disconnect
+                $load connect $leaf
+            }
+            [$buffer findITerm Y] connect $leaf
+            [$buffer findITerm A] connect $net
+            $buffer setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
+            $buffer setPlacementStatus PLACED
+            incr split
+        }
+        set pending [lmap net $next { expr {$net eq "NULL" ? [continue] : $net} }]
+    }
+    return $split
+}
+
 # Measure and raise the early groups
 # The target is the 90th percentile of the flip-flops' arrivals before any
 # change, and it stays fixed. A group with a long leaf wire can have its mean
@@ -108,6 +165,9 @@ proc undo_entry {insertion} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root [[$block findBTerm clk] getNet]
+set latest [tcl::mathfunc::max {*}[lmap group [balance_groups $root] { tcl::mathfunc::max {*}[lmap iterm [lindex $group 1] { arrival $iterm }] }]]
+puts "cts_balance: [split_mixed $root $balance_master $latest] mixed drivers split"
+estimate_parasitics -placement
 set groups [lmap group [balance_groups $root] { expr {[llength [lindex $group 1]] ? $group : [continue]} }]
 set arrivals [lsort -real [lmap iterm [concat {*}[lmap group $groups { lindex $group 1 }]] { arrival $iterm }]]
 set target [lindex $arrivals [expr {int($target_percentile * ([llength $arrivals] - 1))}]]
