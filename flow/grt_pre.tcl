@@ -18,3 +18,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "grt_pre: non-default rules taken off $cleared nets"
+
+# Widen the legaliser's reach for this stage
+# A buffer that repair puts over the back-to-back columns B and C can stand
+# more than the default 500 sites from a free site, and the stage then stops
+# (DPL-0036 on wire46066, probe r16p). The flow calls detailed_placement with
+# no arguments, so the command is wrapped here to allow 60 um.
+if {[info commands dpl_detailed_placement] eq ""} {
+    rename detailed_placement dpl_detailed_placement
+    proc detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} { lappend args -max_displacement {60 60} }
+        dpl_detailed_placement {*}$args
+    }
+}
