@@ -105,7 +105,7 @@ proc undo_entry {insertion} {
 # raised, and its flip-flops were the earliest of all (run r16p). Where they
 # are early, they are moved behind a buffer of their own, which the rounds
 # below can raise.
-proc split_mixed {root master latest} {
+proc split_mixed {root master latest stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set split 0
@@ -131,7 +131,7 @@ proc split_mixed {root master latest} {
             }
             if {!$cells || ![llength $registers] || $net eq $root} continue
             set times [lmap load $registers { arrival $load }]
-            if {[tcl::mathfunc::max {*}$times] + 2 * $::stage > $latest} continue
+            if {[tcl::mathfunc::max {*}$times] + 2 * $stage > $latest} continue
             set x 0.0
             set y 0.0
             foreach load $registers {
@@ -166,7 +166,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root [[$block findBTerm clk] getNet]
 set latest [tcl::mathfunc::max {*}[lmap group [balance_groups $root] { tcl::mathfunc::max {*}[lmap iterm [lindex $group 1] { arrival $iterm }] }]]
-puts "cts_balance: [split_mixed $root $balance_master $latest] mixed drivers split"
+puts "cts_balance: [split_mixed $root $balance_master $latest $stage] mixed drivers split"
 estimate_parasitics -placement
 set groups [lmap group [balance_groups $root] { expr {[llength [lindex $group 1]] ? $group : [continue]} }]
 set arrivals [lsort -real [lmap iterm [concat {*}[lmap group $groups { lindex $group 1 }]] { arrival $iterm }]]
