@@ -62,6 +62,18 @@ r15a   d61043a  clock tree,      -101.0    -          -       -         -      -
 r15b   d61043a  global route     -45.3     -0.703     met     0         -      69,359      9,674
                 with repair,                                                   routed      routed
                 crossing gap                                                   globally    globally
+r16p   1fb5470  global route     -122.9    -          met     -         -      -           -
+                probe, stopped
+                by DPL-0036
+r16    1fb5470  global route     -49.2     -1.683     met     0         -      70,305      9,794
+                with repair,                                                   routed      routed
+                detailed route                                                 globally    globally
+                running
+r17p   f202583  global route     +62.4     -          met     6,691     -      -           -
+                probe, gather                                       pass 10
+                region, stopped
+                (slack after
+                the clock tree)
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -95,6 +107,9 @@ Records:
 - r15: the 3:2 die, the denser upper grid, HB delay cells for hold and the
   crossing gap in columns A and B, through global route
   (``r15_crossing_gap.rst``)
+- r16: the die back on the track grid, the clock leaves balanced, and the
+  probes of the balancing (r16p) and of a gather placement region (r17p)
+  (``r16_balanced_tree.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -105,5 +120,6 @@ r09    -            -             20,992 in all at global route
 r13    6,585        3,121         9,706 in all
 r14f   6,380        1,348         small gated trees rebuilt
 r15b   2,860        233           HB delay cells at the clock tree
+r16    2,963        322           clock leaves balanced
 =====  ===========  ============  =====================================
 

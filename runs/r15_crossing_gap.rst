@@ -44,7 +44,7 @@ Hold buffers and the clock
 ==========================  ==========  ==========  ============
 Figure                      run r13     run r15b    change
 ==========================  ==========  ==========  ============
-placement repair, setup     +0.04 ps    +0.53 ps
+placement repair, setup     +0.04 ps    -11.8 ps
 clock tree, setup           -20.1 ps    -97.7 ps    (621 ends)
 hold buffers, clock tree    6,585       2,860       2,859 of them HB
 hold buffers, global route  3,121       233
