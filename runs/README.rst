@@ -70,7 +70,7 @@ r16    1fb5470  global route     -49.2     -1.683     met     0         -      7
                 detailed route                                                 globally    globally
                 running
 r17p   f202583  global route     +62.4     -          met     6,691     -      -           -
-                probe, gather                                       pass 10
+                probe, gather                                 pass 10
                 region, stopped
                 (slack after
                 the clock tree)
