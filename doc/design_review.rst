@@ -7,7 +7,9 @@ through it step by step, recomputed its area, pin, timing, clock and power
 budgets, and reported only faults that they could show with a failing case.
 The plan was then fixed, and it is now the Carronade-TA specification. Rows R1
 to R17 come from that reading. Rows S1 to S5 come from a second reading of the
-fixed plan.
+fixed plan. Rows V1 to V10 come from a reading of the records, reports and
+layout picture of run r13, the first whole sign-off run; no flow was run for
+that reading.
 
 The last column names the testbench run (workload, latency, random, writes,
 sends, intake, credits, reset, regions) or the flow run that covers the
@@ -207,3 +209,71 @@ added here.
      - A second link register holds that word. The two link registers are
        emptied in arrival order.
      - intake
+   * - V1
+     - The die of run r13 was 198.72 x 295.92 um (aspect 1.489), because an
+       equal margin was added to a 3:2 core, so the block's outline was not
+       3:2.
+     - medium
+     - The die is 198.72 x 298.08 um, with 4.32 um north and 2.16 um on the
+       other sides, which keeps the core's corner on the track grid.
+     - floorplan check (die aspect), locked goal die_aspect; runs r15b, r16
+   * - V2
+     - 9,706 hold buffers (12% of the cells) crowded the router's hot spot.
+       Flip-flop skew was 168.8 ps at SS, the HB delay cells were barred, and
+       the queue leaves saw 269 ps of slew.
+     - high
+     - HB delay cells freed for the tree stage's hold repair, small gated
+       trees rebuilt by distance, early leaves balanced, skew bound of
+       100 ps derived from the hold budget.
+     - runs r15b and r16 (3,093 and 3,285 hold buffers), clock report
+   * - V3
+     - The routed ECO could not add a cell, so 105 hold misses at FF and 441
+       slew misses stayed.
+     - high
+     - Open. Insertion and legalisation work on run r13's database, but the
+       incremental detailed route needs more memory than was free beside
+       the flow runs.
+     - none yet
+   * - V4
+     - Detailed route took 4 h 12 min and left 585 markers where the
+       crossing wires came down onto the middle banks' pin edges.
+     - high
+     - Columns A and B stacked around one 42.5 um crossing gap; the gather
+       logic in channel AB found as the main load.
+     - runs r15b and r16 (global route), run r16 (detailed route)
+   * - V5
+     - IR drop 3.76% on VDD north of column C's gap.
+     - high
+     - The first rail above each macro had lost its via stacks; the macro
+       grid's top halo is 1.8 um, and M8 and M9 carry a strap of each net
+       every 20 um.
+     - placed estimate (make ir-placed), sign-off IR of the next whole run
+   * - V6
+     - Layer RC was one scale fitted to run r11.
+     - medium
+     - Kit-derived per-layer values tried; the error follows each net's
+       neighbours, so the scale stays and the target stays open.
+     - runs/rc_breakdown.txt (run r13)
+   * - V7
+     - Stage-margin losers held 300 to 850 ps of slack.
+     - low
+     - Split into launch, data, capture and check terms: data-path wire
+       delay on long nets is the cause.
+     - runs/stage_margin_breakdown.txt (run r13)
+   * - V8
+     - scan_in[4] reached logic with no port buffer.
+     - medium
+     - Every input gets a port buffer, scan inputs included.
+     - floorplan check (input buffers) and its case unbuffered_input
+   * - V9
+     - The latency goal named a figure that no run printed.
+     - medium
+     - The goal names bench_issue_latency_cycles.
+     - goals of the sign-off command, read with -v on run r13
+   * - V10
+     - Writeback buffer entries 5 to 7 were never reached, and the bench's
+       16-clock mr_ready bound was a guess.
+     - medium
+     - Occupancy bound of six derived and asserted; mr_ready has no upper
+       bound under legal traffic.
+     - writes and sends runs
