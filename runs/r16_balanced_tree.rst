@@ -77,6 +77,22 @@ first version could not raise; the split of such drivers (commit f202583)
 brought probe r17p to 85.8 ps. The macros' own skew fell from 96.0 to
 45.8 ps at SS.
 
+Global route usage
+------------------
+
+``scripts/grt_usage.tcl`` on run r16's global route, in run r13's hot spot
+(x 60 to 95, y 112 to 170 um) and in the window above it, where the banks
+of threads 1 and 2 now have their pin edges::
+
+    window y 112 to 170   M3 82.8%   M5 87.4%   M7 81.7% of free tracks
+    window y 150 to 208   M3 89.2%   M5 89.8%   M7 82.1%
+    run r13, y 112 to 170 M3 90.4%   M5 91.5%   M7 84.2%
+
+In the upper window the banks' read data take 26% of M3 and 35% of M5, and
+the gather window register and crossbar 20% and 11%. The crossing gap took
+the load off run r13's window, but the pin edges of the middle banks are
+still near full.
+
 Detailed route
 --------------
 
