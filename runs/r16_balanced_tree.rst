@@ -96,10 +96,24 @@ still near full.
 Detailed route
 --------------
 
-Detailed route started at 03:28 on eight threads.
+Detailed route started at 03:28 on eight threads. It converged far faster
+than in run r13 (markers after each pass, minutes of the pass; the peak
+memory was 36.7 GB)::
+
+    pass          0       1       2      3      4      5    6    8    10   11
+    run r13   58,812  26,749  29,394  9,874  6,184  5,019 4,119 2,994 1,774 1,449
+    run r16   48,918  19,814  20,481  3,776  1,809  1,255  984  665  374  282
+    minutes     22.6    25.8    17.4    9.3    4.1    2.5  1.9  2.3  3.7  5.6
+
+After pass 10 the 374 markers lay at x 60 to 100, y 140 to 200 um, at the
+pin edges of the banks of threads 1 and 2 in columns A and B (168 in the
+20 um square at x 60, y 160), mostly on M6, M4 and M5. The route was still
+running at pass 12 when this record was written, so its end, the routed
+ECO, the final report and the sign-off command of run r16 are not recorded
+here.
 
 Not checked
 -----------
 
-No sign-off check ran on run r16 yet. Skew figures are placement estimates,
+No sign-off check ran on run r16, and its detailed route had not ended. Skew figures are placement estimates,
 and timing through the macros rests on their typical-only view (estimate).
