@@ -80,6 +80,15 @@ brought probe r17p to 85.8 ps. The macros' own skew fell from 96.0 to
 Global route usage
 ------------------
 
+.. image:: images/r16_global_route.png
+   :width: 300
+   :alt: run r16 after global route, macros in grey, logic in blue, flip-flops in orange
+
+The picture (``make picture PICTURE_STAGE=5_1_grt``) shows the crossing gap
+of columns A and B at lower mid height, filled with intake and scoreboard
+flip-flops from the control strip, and the writeback buffer in column C's
+gap.
+
 ``scripts/grt_usage.tcl`` on run r16's global route, in run r13's hot spot
 (x 60 to 95, y 112 to 170 um) and in the window above it, where the banks
 of threads 1 and 2 now have their pin edges::
