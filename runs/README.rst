@@ -65,10 +65,10 @@ r15b   d61043a  global route     -45.3     -0.703     met     0         -      6
 r16p   1fb5470  global route     -122.9    -          met     -         -      -           -
                 probe, stopped
                 by DPL-0036
-r16    1fb5470  detailed route,  -49.2     -1.683     met     0         282    70,305      9,794
+r16    1fb5470  detailed route,  -49.2     -1.683     met     0         117    70,305      9,794
                 pass 11, still   (global                                after  routed      routed
                 running          route)                                 pass   globally    globally
-                                                                        11
+                                                                        15
 r17p   f202583  global route     +62.4     -          met     6,691     -      -           -
                 probe, gather                                 pass 10
                 region, stopped

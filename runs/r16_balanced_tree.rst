@@ -109,15 +109,15 @@ Detailed route started at 03:28 on eight threads. It converged far faster
 than in run r13 (markers after each pass, minutes of the pass; the peak
 memory was 36.7 GB)::
 
-    pass          0       1       2      3      4      5    6    8    10   11
-    run r13   58,812  26,749  29,394  9,874  6,184  5,019 4,119 2,994 1,774 1,449
-    run r16   48,918  19,814  20,481  3,776  1,809  1,255  984  665  374  282
-    minutes     22.6    25.8    17.4    9.3    4.1    2.5  1.9  2.3  3.7  5.6
+    pass          0       1       2      3      4      5    6    8    10   11   13   15
+    run r13   58,812  26,749  29,394  9,874  6,184  5,019 4,119 2,994 1,774 1,449 1,117 813
+    run r16   48,918  19,814  20,481  3,776  1,809  1,255  984  665  374  282  144  117
+    minutes     22.6    25.8    17.4    9.3    4.1    2.5  1.9  2.3  3.7  5.6  6.1  4.9
 
 After pass 10 the 374 markers lay at x 60 to 100, y 140 to 200 um, at the
 pin edges of the banks of threads 1 and 2 in columns A and B (168 in the
 20 um square at x 60, y 160), mostly on M6, M4 and M5. The route was still
-running at pass 12 when this record was written, so its end, the routed
+running at pass 16 when this record was written, so its end, the routed
 ECO, the final report and the sign-off command of run r16 are not recorded
 here.
 
