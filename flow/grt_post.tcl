@@ -1,5 +1,13 @@
 # After global route
 
+# Take the scan chain heads' extra hold uncertainty off again
+# flow/grt_pre.tcl set it for this stage's repair; the snapshot and the
+# written constraints keep the clock's own uncertainty.
+if {![info exists ::scan_head_clock_pins]} { error "grt_post: flow/grt_pre.tcl set no scan chain heads" }
+foreach pin $::scan_head_clock_pins {
+    unset_clock_uncertainty -hold $pin
+}
+
 # Keep the global-route estimates of wires and endpoint slack
 # The layer RC correlation and the stage-margin check compare them with the
 # extracted final layout.

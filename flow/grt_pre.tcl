@@ -3,6 +3,59 @@
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_GRT)
 set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_MARGIN_GRT)
 
+# Slew margin for the repair at global route
+# Run r18 ended with 258 pins over the slew limit at SS after route, and the
+# ECO with new cells that could fix them there costs about a full detailed
+# route on this block. Global route's estimates of single nets are off by up to
+# 23% at the 90th percentile of capacitance, so the repair here aims 20% under
+# the limit.
+set ::env(SLEW_MARGIN) 20
+
+# Hold budget at the scan chains' first flip-flops
+# Run r18 missed hold by 40.9 ps at SS after route on the scan input of the
+# first flip-flop of chain 5, against 10 ps of margin at global route. Those
+# paths are long wires from the west edge, few neighbours lie beside them, and
+# global route estimates scan nets high (RC break-down of run r13: scan nets'
+# capacitance +18.9% and wire delay +11.7% at the median, and nets with no
+# metal beside them twice the extraction), so the estimate shows a data delay
+# that the routed wire does not have. The eight first flip-flops get 60 ps more
+# hold uncertainty for this stage's repair only; flow/grt_post.tcl takes it off
+# before the snapshot and the written constraints.
+proc scan_chain_heads {} {
+    set block [ord::get_db_block]
+    set heads {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL"} { error "grt_pre: no port scan_in\[$chain\]" }
+        set net [$bterm getNet]
+        set found ""
+        # Walk through the port buffer and any hold buffers to the scan input
+        for {set step 0} {$step < 50 && $found eq ""} {incr step} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} { set found $inst; break }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+            if {$found ne ""} break
+            if {$next eq "NULL"} break
+            set net $next
+        }
+        if {$found eq ""} { error "grt_pre: cannot find the first flip-flop of scan chain $chain" }
+        lappend heads [$found getName]
+    }
+    return $heads
+}
+set ::scan_head_clock_pins [lmap name [scan_chain_heads] { get_pins $name/CLK }]
+set ::scan_head_hold_uncertainty 70
+foreach pin $::scan_head_clock_pins {
+    set_clock_uncertainty -hold $::scan_head_hold_uncertainty $pin
+}
+puts "grt_pre: hold uncertainty $::scan_head_hold_uncertainty ps on [llength $::scan_head_clock_pins] scan chain heads: [join [lmap pin $::scan_head_clock_pins {get_full_name $pin}] {, }]"
+
 # Set the layers and their capacity
 source [file join $::env(PROJECT_ROOT) flow fastroute.tcl]
 
