@@ -292,11 +292,11 @@ if {!$legal} {
     error "eco_cells: the new cells could not be legalised within 20 um"
 }
 check_placement -verbose
-set moved 0
+set moved {}
 foreach inst $kept {
-    if {[$inst getLocation] ne [lindex [dict get $old_cells [$inst getName]] 1]} { incr moved }
+    if {[$inst getLocation] ne [lindex [dict get $old_cells [$inst getName]] 1]} { lappend moved $inst }
 }
-puts "eco_cells: $moved standing cells moved"
+puts "eco_cells: [llength $moved] standing cells moved"
 lassign [slvt_count] cells_after slvt_after
 set slvt_cap [expr {$slvt_cap_pct / 100.0 * $cells_after}]
 puts [format "eco_cells: %d of %d cells SLVT (%.1f%%), cap %.0f%%" $slvt_after $cells_after \
@@ -328,11 +328,138 @@ puts [format "eco_cells: %d nets to route again of %d, %d of them on the clock" 
     [llength $rerouted] [llength [$block getNets]] $rerouted_clock]
 eco_cells::step_done global_route
 
+# Freeze the standing wires
+# From its fourth pass on the router may rip up and move any ROUTED wire
+# beside a marker, clock nets among them, but never a FIXED one. Every wire
+# that the ECO left standing is therefore made FIXED for the route and ROUTED
+# again after it. Wires within ECO_CELLS_ROUTED_REACH (0.5 um unless set) of
+# a new, resized or moved cell stay ROUTED, so that the router can clear
+# markers beside those cells.
+proc wire_statuses {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set statuses {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set status [$decoder getWireType]
+            if {$status ni $statuses} { lappend statuses $status }
+        }
+    }
+    return $statuses
+}
+proc wire_near {wire bins size} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+            continue
+        }
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {$last eq ""} { set last [list $x $y] }
+        lassign $last last_x last_y
+        set x1 [expr {min($x, $last_x)}]
+        set y1 [expr {min($y, $last_y)}]
+        set x2 [expr {max($x, $last_x)}]
+        set y2 [expr {max($y, $last_y)}]
+        set last [list $x $y]
+        for {set bin_x [expr {$x1 / $size}]} {$bin_x <= $x2 / $size} {incr bin_x} {
+            for {set bin_y [expr {$y1 / $size}]} {$bin_y <= $y2 / $size} {incr bin_y} {
+                if {![dict exists $bins $bin_x,$bin_y]} continue
+                foreach box [dict get $bins $bin_x,$bin_y] {
+                    lassign $box box_x1 box_y1 box_x2 box_y2
+                    if {$x1 <= $box_x2 && $x2 >= $box_x1 && $y1 <= $box_y2 && $y2 >= $box_y1} { return 1 }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Set the wire status through DEF
+# A plain read_def refuses a loaded block, and read_def -incremental skips
+# wires. read_def -floorplan_initialize replaces the wires of the nets in its
+# file and leaves the rest of the block alone, so the file holds only the
+# nets that change.
+proc set_wire_status {names status stem} {
+    set block [ord::get_db_block]
+    set list_file [file join $::env(OBJECTS_DIR) $stem.txt]
+    set def_in [file join $::env(OBJECTS_DIR) ${stem}_in.def]
+    set def_out [file join $::env(OBJECTS_DIR) $stem.def]
+    set handle [open $list_file w]
+    puts $handle [join $names \n]
+    close $handle
+    write_def $def_in
+    puts [exec python3 [file join $::env(PROJECT_ROOT) flow eco_wire_status.py] $def_in $def_out $status $list_file]
+    read_def -floorplan_initialize $def_out
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_statuses [$net getWire]] ne $status} {
+            error "eco_cells: net $name did not come back from $def_out with a $status wire"
+        }
+    }
+    file delete $def_in $def_out
+}
+
+# Find the wires near the changed cells
+set routed_reach 0.5
+if {[info exists ::env(ECO_CELLS_ROUTED_REACH)]} {
+    set routed_reach $::env(ECO_CELLS_ROUTED_REACH)
+}
+if {![string is double -strict $routed_reach] || $routed_reach < 0} {
+    error "eco_cells: ECO_CELLS_ROUTED_REACH must be a distance in um, not $routed_reach"
+}
+set dbu [$block getDbUnitsPerMicron]
+set bloat [expr {round($routed_reach * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [concat $changed $moved] {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $bloat}]
+    set y1 [expr {[$box yMin] - $bloat}]
+    set x2 [expr {[$box xMax] + $bloat}]
+    set y2 [expr {[$box yMax] + $bloat}]
+    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+            dict lappend bins $bin_x,$bin_y [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+
+# Sort the standing wires
+set near {}
+set fixed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    if {[wire_statuses $wire] ne "ROUTED"} {
+        error "eco_cells: net [$net getName] has a wire that is not ROUTED ([wire_statuses $wire])"
+    }
+    if {[wire_near $wire $bins $bin_size]} {
+        lappend near [$net getName]
+    } else {
+        lappend fixed [$net getName]
+    }
+}
+set handle [open [file join $::env(REPORTS_DIR) 5_4_eco_cells_near.txt] w]
+puts $handle [join $near \n]
+close $handle
+puts [format "eco_cells: %d wires fixed, %d left routed within %g um of %d changed cells" \
+    [llength $fixed] [llength $near] $routed_reach [expr {[llength $changed] + [llength $moved]}]]
+if {[llength $fixed]} {
+    set_wire_status $fixed FIXED 5_4_eco_cells_fixed
+}
+eco_cells::step_done freeze_wires
+
 # Detailed route
-# On a routed database the router keeps every net that has its wire and, in
-# its first three passes, routes only the nets without one. Later passes repair
-# markers where they are and may move the wires of nets next to them. The
-# flow's own settings apply.
+# The router keeps every net that has its wire and routes the nets without
+# one. The FIXED wires stay as they are through every pass, and the ROUTED
+# ones near the changed cells may be moved to clear markers from the fourth
+# pass on. The flow's own settings apply.
 set_propagated_clock [all_clocks]
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -378,6 +505,29 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco_cells: detailed route stopped with DRT-1231, $cleared wires taken off, attempt [expr {$attempt + 1}]"
 }
 set markers [drt::detailed_route_num_drvs]
+
+# Set the fixed wires back to ROUTED
+# Later stages must see an ordinary routed database. A wire taken off for
+# DRT-1231 was routed again by the router and is ROUTED already.
+set still_fixed {}
+foreach name $fixed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" && "FIXED" in [wire_statuses [$net getWire]]} {
+        lappend still_fixed $name
+    }
+}
+if {[llength $still_fixed]} {
+    set_wire_status $still_fixed ROUTED 5_4_eco_cells_routed
+}
+set not_routed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[wire_statuses [$net getWire]] ne "ROUTED"} { incr not_routed }
+}
+if {$not_routed} {
+    error "eco_cells: $not_routed wires are not ROUTED after detailed route"
+}
+puts "eco_cells: [llength $still_fixed] wires set back to ROUTED, no other status left"
 set routed [design_is_routed -verbose]
 puts "eco_cells: $markers markers after detailed route, design routed: $routed"
 
