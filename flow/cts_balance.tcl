@@ -15,7 +15,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set target_percentile 0.9
-set max_rounds 3
+# Five rounds, since each round raises a group by one stage. After three the
+# earliest flip-flops still sat 61 ps short of the target, and two more rounds
+# took them from 456.1 to 497.9 ps with 16 more buffers and 87 fewer hold
+# buffers (probe p22 against run r19, placement estimate at SS).
+set max_rounds 5
 # One BUFx8 driving the next stage a few um away, at SS
 set stage 30.0
 
