@@ -10,8 +10,7 @@ import sys
 
 import numpy as np
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-import tech_setup  # noqa: E402
+import rc_rules
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 LONG_RESISTOR = 300.0
@@ -346,12 +345,12 @@ def main():
     out("  vias (ohm per via): " + ", ".join(f"V{index + 1} {coefficients[6 + index]:.1f}" for index in range(6)))
 
     # Rules on each net's own neighbours
-    tables = tech_setup.read_rules(os.path.join(args.platform, "rcx_patterns.rules"))
-    pitches = tech_setup.track_pitches(os.path.join(args.platform, tech_setup.MAKE_TRACKS),
-                                       os.path.join(args.platform, tech_setup.TECH_LEF))
+    tables = rc_rules.read_rules(os.path.join(args.platform, "rcx_patterns.rules"))
+    pitches = rc_rules.track_pitches(os.path.join(args.platform, rc_rules.MAKE_TRACKS),
+                                     os.path.join(args.platform, rc_rules.TECH_LEF))
     rule_wire = np.zeros(len(names))
     for index, layer in enumerate(LAYERS):
-        side = np.array(tech_setup.side_capacitance(tables, pitches, layer))
+        side = np.array(rc_rules.side_capacitance(tables, pitches, layer))
         rule_wire += np.einsum("nab,ab->n", net_neighbours[:, index], side[:, None] + side[None, :])
     rule_error = errors(rule_wire, wire_ext)
     out(f"  The rules' side values applied to each net's own neighbour spacing give its extracted wire capacitance with "

@@ -29,9 +29,27 @@ done
 echo "$name: run $run from $build, scratch $scratch"
 
 # Write the kit's layer RC
-python3 "$root/flow/tech_setup.py" --platform "$flow_home/platforms/asap7" \
-    --vt "$(sed -n 's/^export ASAP7_USE_VT = //p' "$root/flow/config.mk")" \
-    --slvt-cap 35 --period 1250 --out "$scratch/tech"
+# The run's file with M2 to M7 taken unscaled from the extraction rules
+mkdir -p "$scratch/tech"
+python3 - "$build/tech/layer_rc.tcl" "$flow_home/platforms/asap7/rcx_patterns.rules" "$scratch/tech/layer_rc.tcl" "$root/flow" <<'PYTHON'
+import re, sys
+sys.path.insert(0, sys.argv[4])
+import tech_setup
+source, rules, target = sys.argv[1:4]
+replaced = 0
+lines = []
+for line in open(source).read().splitlines():
+    match = re.match(r"set_layer_rc -layer (M[2-7]) ", line)
+    if match:
+        resistance, capacitance = tech_setup.extraction_rc(rules, match.group(1))
+        line = f"set_layer_rc -layer {match.group(1)} -resistance {resistance:.6g} -capacitance {capacitance:.6g}"
+        replaced += 1
+    lines.append(line)
+if replaced != 6:
+    sys.exit(f"rc_breakdown: found {replaced} of the six signal layers in {source}")
+open(target, "w").write("\n".join(lines) + "\n")
+print(f"rc_breakdown: kit layer RC for M2 to M7 written to {target}")
+PYTHON
 
 # Link the run's databases
 work=$scratch/work
@@ -58,8 +76,11 @@ fi
 
 # Measure the routed wire
 echo "$name: measuring the routed wire"
-RC_ROUTED_ODB="$results/6_final.odb" RC_OUT_DIR="$scratch/routed" \
-    openroad -python -no_init -no_splash -threads 1 -exit "$root/scripts/rc_routed.py" > "$scratch/routed.log" 2>&1
+if ! RC_ROUTED_ODB="$results/6_final.odb" RC_OUT_DIR="$scratch/routed" \
+    openroad -python -no_init -no_splash -threads 1 -exit "$root/scripts/rc_routed.py" > "$scratch/routed.log" 2>&1; then
+    echo "$name: ERROR the routed wire could not be measured, see $scratch/routed.log"
+    exit 1
+fi
 grep '^rc_routed:' "$scratch/routed.log"
 
 # Repeat the global route, then snapshot and check it under each layer RC
@@ -73,8 +94,12 @@ for variant in $variants; do
     echo "$name: snapshot under the $label layer RC"
     segments=""
     [ "$label" = run ] || segments=$scratch/variants/run/routes.segments
-    RC_SEGMENTS="$segments" RC_OUT_DIR="$folder" RC_LAYER_RC="${variant#*:}" \
-        orfs run RUN_SCRIPT="$root/scripts/rc_reestimate.tcl" RUN_LOG_NAME_STEM=rc_reestimate_$label > "$folder.log" 2>&1
+    if ! RC_SEGMENTS="$segments" RC_OUT_DIR="$folder" RC_LAYER_RC="${variant#*:}" \
+        orfs run RUN_SCRIPT="$root/scripts/rc_reestimate.tcl" RUN_LOG_NAME_STEM=rc_reestimate_$label > "$folder.log" 2>&1; then
+        echo "$name: ERROR the snapshot under the $label layer RC failed, see $folder.log"
+        grep 'ERROR' "$folder.log" | head -5 || true
+        exit 1
+    fi
     grep '^rc_reestimate:\|^grt_snapshot: nets.csv' "$folder.log"
     # Both checks fail on their limits as a rule, so their status is not used.
     # The breakdown stops instead when a report lacks its figures.

@@ -15,13 +15,22 @@ proc csv_name {name} {
 # Parasitics cannot be estimated from a guide file, so the global route is
 # repeated with the flow's settings on the database that global route wrote.
 source [file join $::env(PROJECT_ROOT) flow fastroute.tcl]
+
+# Find the pins' access points in both sessions
+# Global route puts each pin in the gcell of its access points. Those stored in
+# the database need not match the ones the routing session found, so a session
+# that reads the routes without finding them again puts some pins outside the
+# read routes and stops with GRT-0263 (run r18).
+set start [clock seconds]
+pin_access
+puts "rc_reestimate: pin access took [expr {[clock seconds] - $start}] s"
+
 set start [clock seconds]
 if {[info exists ::env(RC_SEGMENTS)] && $::env(RC_SEGMENTS) ne ""} {
     if {![file readable $::env(RC_SEGMENTS)]} { error "rc_reestimate: $::env(RC_SEGMENTS) cannot be read" }
     read_global_route_segments $::env(RC_SEGMENTS)
     puts "rc_reestimate: routes read from $::env(RC_SEGMENTS)"
 } else {
-    pin_access
     global_route -congestion_report_file $folder/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
     write_global_route_segments $folder/routes.segments
     puts "rc_reestimate: global route took [expr {[clock seconds] - $start}] s"
