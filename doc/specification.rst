@@ -972,14 +972,21 @@ global place    a register next to every port, found from the port by the
 clock tree      one clock; the macros' clock pins taken off the tree before
                 it and hung on it after; the SDC read again, so that the port
                 budgets follow the built tree
-global route    the repaired clock tree; it keeps the snapshot of wire and
-                slack estimates that the correlation and stage-margin checks
-                compare with
+global route    the repaired clock tree; its repair keeps a 20% slew margin
+                and gives the scan chains' first flip-flops 70 ps of hold
+                uncertainty instead of 10 ps, because global route estimates
+                their long scan wires from the west edge high; it keeps the
+                snapshot of wire and slack estimates that the correlation and
+                stage-margin checks compare with
 detailed route  a global route without overflow; at most 20 passes, then the
                 routed ECO on the extracted wires. The ECO with new cells
-                (``make eco-cells``) loads the whole design into its detailed
-                route, about as much memory as the full route, so it runs
-                when no other route or sign-off run is running.
+                (``make eco-cells``) makes every untouched wire FIXED, so
+                that the router moves only the changed nets and the wires
+                beside the new cells, and sets them back to ROUTED after.
+                Its detailed route still loads the whole design and sweeps
+                the whole die in its first pass, about as much memory as the
+                full route, so it runs when no other route or sign-off run is
+                running.
 final           extraction and GDS, then the own checks, the sign-off
                 command and the hand-off views
 ==============  ================================================================
