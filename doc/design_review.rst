@@ -233,11 +233,15 @@ added here.
        slew misses stayed.
      - high
      - Open. ``flow/eco_cells.tcl`` (``make eco-cells``) adds hold buffers
-       and slew repair, legalises them and routes only the changed nets
-       again; not yet chained to the final stage.
-     - the flow's example design (fixed and rerouted with no marker); on
-       run r18's database (run e18) 359 cells added, route not finished;
-       run r18 still shows 3 hold endpoints and 258 slew pins
+       and slew repair, legalises them, makes every untouched wire FIXED
+       and routes only the changed nets again; not yet chained to the final
+       stage. Global route's repair now keeps a 20% slew margin and extra
+       hold uncertainty at the scan chain heads (run r19), so that fewer
+       misses are left for it.
+     - the flow's example design (fixed and rerouted, no fixed wire moved);
+       on run r18's database (run e18, before the wires were fixed) 359
+       cells added, route not finished; run r18 still shows 3 hold
+       endpoints and 258 slew pins
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.

@@ -86,6 +86,14 @@ p20    4fd9d36  global route     -43.6     -          -23.6   0         -      7
                 probe, setup                          ps                         routed      routed
                 guard in the                                                     globally    globally
                 balancing
+p21    e5a137f  global route     -23.2     -          met     0         -      71,233      10,049
+                probe, 2 um                                                      routed      routed
+                keep-out beside                                                  globally    globally
+                the pin edges
+p22    e5a137f  clock tree       -129.6    -          +8.4    -         -      -           -
+                probe, five                           ps
+                balancing
+                rounds
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -126,6 +134,10 @@ Records:
   and the balanced tree, with the probes of a capacity cut in channel AB
   (p19) and of a setup guard in the balancing (p20)
   (``r18_full_signoff.rst``)
+- r19: a whole ``make signoff`` with a slew margin and the scan chain heads'
+  hold uncertainty in the repair at global route, with the probes of a
+  keep-out beside the pin edges (p21) and of five balancing rounds (p22)
+  (``r19_repair_margins.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -138,6 +150,10 @@ r14f   6,380        1,348         small gated trees rebuilt
 r15b   2,860        233           HB delay cells at the clock tree
 r16    2,963        322           clock leaves balanced
 r18    2,910        404           balancing with the split of mixed drivers
+r19    2,910        463           scan chain heads at 70 ps of hold
+                                  uncertainty at global route
+p21    2,869        490           keep-out beside the pin edges
+p22    2,823        -             five balancing rounds
 p20    2,784        930           setup guard in the balancing
 =====  ===========  ============  =====================================
 

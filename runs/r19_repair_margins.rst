@@ -1,0 +1,130 @@
+r19 Repair margins at global route
+==================================
+
+Run r19 is ``make signoff`` in a fresh clone of commit e5a137f with an
+empty build folder, four threads in each tool and eight in detailed route.
+No file of the clone changed during the run. Its stages up to the clock tree
+have the same inputs as run r18's and gave the same databases (setup
+-129.63 ps after the tree, 2,910 hold cells, 580 balancing buffers). Only
+the repair at global route changed, to remove the two kinds of miss that run
+r18 could fix only with new cells on the routed database.
+
+Cause and fix
+-------------
+
+Slew. Run r18 ended with 258 pins over the slew limit at SS, worst 540 ps
+against 320 ps. Global route's estimate of a single net is off by up to 23%
+in capacitance at the 90th percentile (record r18, correlation record), and
+the repair at global route aimed at the limit itself. The repair now keeps a
+20% slew margin (``SLEW_MARGIN`` set in ``flow/grt_pre.tcl``).
+
+Hold at the scan chain heads. Run r18 missed hold by 40.9 ps at SS on one
+path, ``scan_in[5]`` into the scan input of ``u_gather.window[95]``, the first
+flip-flop of chain 5, although global route had repaired it to its 10 ps
+margin. These paths are long wires from the west edge with little metal
+beside them, and global route estimates such nets high (RC break-down of run
+r13: scan nets +18.9% in capacitance and +11.7% in wire delay at the median,
+nets with no metal beside them twice the extraction). The estimate therefore
+shows a data delay that the routed wire does not have. The clock pins of the
+eight chain heads get a hold uncertainty of 70 ps instead of 10 ps for the
+repair at global route only, and ``flow/grt_post.tcl`` takes it off before
+the snapshot and the written constraints. A pin's uncertainty replaces the
+clock's in OpenSTA (checked on a two-flip-flop netlist: hold slack 42.0 ps
+with the clock's 10 ps, -18.0 ps with 70 ps on the capturing pin).
+
+Through global route
+--------------------
+
+::
+
+    grt_pre: hold uncertainty 70 ps on 8 scan chain heads: ..., u_gather.window[95]$_DFF_P_/CLK, ...
+    repair_design -verbose -slew_margin 20
+    [INFO RSZ-0034] Found 827 slew violations.
+    [INFO RSZ-0039] Resized 91 instances.
+    [INFO RSZ-0038] Inserted 1582 buffers in 818 nets.
+    Took 1147 seconds: repair_design -verbose -slew_margin 20
+            0 |       0 |       0 |            0 |    +0.0% | -49.207 | -931.630 | u_intake.link_data[31]$_DFFE_PP_/SI
+        final |       0 |     463 |            0 |    +0.1% |  10.002 |   0.000 | u_scheduler.u_mr_bus.write_data[49]$_DFF_P_/D
+    [INFO FLW-0009] Clock core_clk slack -34.713
+
+=============================  ==========  ==========
+Figure                         run r18     run r19
+=============================  ==========  ==========
+clock tree, setup              -129.6 ps   -129.6 ps
+slew repair at global route    -           827 nets found, 1,582
+                                           buffers in 818 nets
+hold buffers, global route     404         463
+global route, setup            -26.9 ps    -34.7 ps
+congested gcells, pass 5/10    547 / 38    547 / 38
+overflow at the end            0           0
+global route stage, time       46 min      72 min
+cells after global route       70,477      71,487
+cell area (um2)                9,819       10,037
+=============================  ==========  ==========
+
+The slew repair took 19 minutes and lost 7.8 ps of setup at global route.
+Before the hold repair the worst hold endpoint was a chain head's scan input
+(-49.2 ps with the raised uncertainty), and the repair closed it with the
+rest.
+
+Probes
+------
+
+Both probes ran beside run r19 in clones of their own, and neither change
+was in run r19.
+
+Probe p22 gave the clock balancing (``flow/cts_balance.tcl``) five rounds
+instead of three, from run r19's placement. Each round raises a group of
+flip-flops by one buffer stage, and after three rounds the earliest
+flip-flops still sat 61 ps short of the target::
+
+    cts_balance: 478 groups, flip-flops 384.4 to 554.3 ps, target 517.5 ps
+    cts_balance: round 3, 37 groups raised and 0 taken back, flip-flops now 456.1 to 574.8 ps
+    cts_balance: round 4, 13 groups raised and 0 taken back, flip-flops now 480.0 to 574.8 ps
+    cts_balance: round 5, 3 groups raised and 0 taken back, flip-flops now 497.9 to 574.8 ps
+
+=============================  ==========  ==========
+Figure at the clock tree       run r19     probe p22
+=============================  ==========  ==========
+flip-flops, earliest to latest 456.1 to    497.9 to
+(placement estimate, SS)       574.8 ps    574.8 ps
+balancing buffers              580         596
+hold cells                     2,910       2,823
+setup                          -129.6 ps   -129.6 ps
+hold                           +8.9 ps     +8.4 ps
+=============================  ==========  ==========
+
+The change is taken into the flow (commit 3c7a1c6). Its effect on the skew
+after route is not yet measured, since no detailed route has run with it.
+
+Probe p21 kept 2 um more free beside each pin edge in channel AB (hard
+blockages beside the banks of threads 0 to 4 in columns A and B, with the
+rows cut there before the tap cells go in), through global route. A
+fakeram7_64x256 has 521 signal pins on M4 along its 46.8 um pin edge, one
+on every second M4 track, and in run r18 the last markers sat at those
+edges. The probe asked whether a wider empty band beside the edge lowers
+global route's load there:
+
+=================================  ==========  ==========
+Figure at global route             run r19     probe p21
+=================================  ==========  ==========
+congested gcells, pass 5 / 10      547 / 38    302 / 3
+setup after repair                 -34.7 ps    -23.2 ps
+hold buffers                       463         490
+wire (um)                          1,778,373   1,811,696
+thread 2, even bank's east band,   92.2 /      89.2 /
+M3 / M5 used                       93.5%       92.1%
+thread 2, odd bank's west band     92.0 /      89.8 /
+                                   91.5%       88.5%
+thread 1, even bank's east band    70.6 /      81.9 /
+                                   80.3%       90.6%
+thread 1, odd bank's west band     83.6 /      84.5 /
+                                   87.0%       89.5%
+=================================  ==========  ==========
+
+The bands are 2.85 um wide beside each pin edge (``scripts/grt_usage.tcl``).
+Global route converged sooner, but the load beside the pin edges only moved
+from thread 2's banks to thread 1's, and M3 and M5 stay near 90% there. The
+keep-out does not change what fills the band, which is the banks' own pins
+turning north or south towards cells that sit above or below them. The probe
+is not taken into the flow without a detailed route to judge it.
