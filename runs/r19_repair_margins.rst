@@ -132,19 +132,37 @@ is not taken into the flow without a detailed route to judge it.
 Detailed route
 --------------
 
-Detailed route started at 15:57 and was still running when this was
-written, after 18 of its 20 passes. Markers after each pass and the minutes
-of the pass::
+Detailed route took 4 h 05 min on eight threads, with 38.3 GB at the peak,
+and ended after its 20 passes with 233 markers (run r18: 47 in 2 h 21 min).
+Markers after each pass and the minutes of the pass::
 
-    pass          0       1       2      3      4      5    6    7    8    9   10   11   12   13   14   15   16   17
-    run r18   49,206  20,051  20,424  3,407  1,434  1,041  892    -  708    -  460    -  288    -  199    -  125  125
-    run r19   50,513  21,677  21,423  4,016  1,626  1,265  931  825  739  641  513  445  415  393  295  245  240  982
-    minutes     26.4    39.3    29.3   13.5    5.5    4.0  2.8  2.8  3.9  4.5  3.2  7.0  9.1  6.5  8.6  6.0 11.0  4.2
+    pass          0       1       2      3      4      5    6    7    8    9   10   11   12   13   14   15   16   17   18   19   20
+    run r18   49,206  20,051  20,424  3,407  1,434  1,041  892    -  708    -  460    -  288    -  199    -  125  125   92   49   47
+    run r19   50,513  21,677  21,423  4,016  1,626  1,265  931  825  739  641  513  445  415  393  295  245  240  982  445  307  233
+    minutes     26.4    39.3    29.3   13.5    5.5    4.0  2.8  2.8  3.9  4.5  3.2  7.0  9.1  6.5  8.6  6.0 11.0  4.2 27.1 14.3 10.6
 
-The first three passes took 95 minutes against 63 in run r18. The probes,
-a CI run and two studies on the example design shared the machine with them,
-so that time is not comparable. From pass 3 on the markers stayed 10 to 25%
-above run r18's, and pass 17 raised them from 240 to 982. Run r19 has 1,010
-more cells than run r18 after global route, most of them slew buffers, and
-the detailed route converges worse with them. The peak memory so far is
-35.7 GB.
+The first three passes took 95 minutes against 63 in run r18, while the
+probes, a CI run and two studies on the example design shared the machine,
+so the run time is not comparable. The markers are not. From pass 3 on they
+stayed 10 to 25% above run r18's, pass 17 raised them from 240 to 982, and
+the last three passes brought them back only to 233. Of the 233, 173 lie
+at x 60 to 80 um, y 140 to 180 um, beside the east pin edge of thread 2's
+even bank, where run r18 left 21 (end-of-line keep-out 114, shorts 44,
+metal spacing 28, end-of-line spacing 24, cut spacing 22). Run r19 has
+1,010 more cells than run r18 after global route, most of them slew buffers
+of the 20% margin, and with them the router does not clear the pin edge.
+
+Routed ECO
+----------
+
+The Vt swap ECO (``flow/eco.tcl``) found setup and hold met at SS after the
+route and hold 4.5 ps short at FF. It slowed 12 cells for hold, which left
+-2.2 ps at FF::
+
+    eco: before, slow setup slack 12.7 ps, total 0.000 ns
+    eco: before, slow hold slack 6.6 ps, total 0.000 ns
+    eco: before, fast hold slack -4.5 ps, total -0.014 ns
+    eco: after, fast hold slack -2.2 ps, total -0.002 ns
+
+The scan chain heads, where run r18 missed hold by 32.0 ps at SS at this
+point, now meet it.
