@@ -166,3 +166,95 @@ route and hold 4.5 ps short at FF. It slowed 12 cells for hold, which left
 
 The scan chain heads, where run r18 missed hold by 32.0 ps at SS at this
 point, now meet it.
+
+Sign-off
+--------
+
+The sign-off command ended SIGNOFF OPEN with 22 checks passed, every
+failure on the pending list::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 26 pins over; worst _055945_/C 0.523 ns (at most 0.32), ...
+            fail slew/func/TT: 14 pins over; worst _062800_/B2 0.4099 ns (at most 0.32), ...
+            fail slew/func/FF: 9 pins over; worst _062800_/B2 0.405 ns (at most 0.32), ...
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002171 ns (at least 0), u_scheduler.u_mr_bus.write_data[105]$_DFF_P_/QN
+                 to u_scheduler.u_wb_bus.write_data[115]$_DFF_P_/SI; 2 of 18825 endpoints miss
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 30 shorts: ...
+    OPEN  drc          3 of 10 items passed
+    OPEN  routing      4 of 33 items passed
+    SIGNOFF OPEN carronade_ta (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical
+
+=============================  ==========================  ==========================
+Figure                         run r18                     run r19
+=============================  ==========================  ==========================
+setup, func/SS                 +10.9 ps                    +12.7 ps
+hold, SS / TT / FF             -40.9 / -23.4 / -15.0 ps    +6.6 / +0.9 / -2.2 ps
+hold endpoints missing, FF     6                           2
+slew over the limit, SS/TT/FF  258 / 73 / 70 pins          26 / 14 / 9 pins
+worst slew, SS                 540 ps                      523 ps
+router markers                 47 after 20 passes          233 after 20 passes
+DRC markers                    4 in 2 rules                36 in 7 rules
+LVS shorts                     13                          30
+flip-flop skew, SS / FF        108.2 / 95.0 ps             112.2 / 95.2 ps
+port registers from the mean   32.9 ps                     31.4 ps
+IR drop                        0.69% VDD, 0.87% VSS        0.85%
+power at TT, bench workload    100.4 mW                    100.7 mW
+cells, cell area               70,477, 9,819 um2           71,487, 10,037 um2
+wire after route               1.62 m                      1.62 m
+layer RC, capacitance          6.65% / 22.76%              6.70% / 23.19%
+layer RC, wire delay           14.39% / 37.40%             14.69% / 37.50%
+stage margin                   99.78%                      99.66%
+=============================  ==========================  ==========================
+
+The timing repair worked. The scan chain heads now meet hold at every
+corner, and what is left at FF are two scan hops in the write buses, 2.2 ps
+short, which a hold buffer each would close. The slew misses fell by nine
+tenths. Why the 26 pins left at SS escaped the 20% margin was not traced.
+
+The routing got worse in the same measure. The 36 DRC markers (M4 to M7
+spacing and V4 to V6 spacing) lie at x 60 to 68 um, y 158 to 173 um, beside
+the east pin edge of thread 2's even bank, and the routing check's markers
+at the pin edges of the banks of threads 1 and 2, as in run r18, but five
+times as many. Run r19 has 1,010 more cells after global route than run
+r18, most of them slew buffers. Where they sit against the bands beside the
+pin edges, where the banks' own nets take about 90% of M3 and M5, was not
+measured. Figures through the macros, the
+power and the IR drop rest on the macros' typical-only view and 3 mW per
+macro, so they are estimates.
+
+The project's own checks: the four-state simulation, the floorplan and scan
+check on the final database, the scan shift simulation and the stage margin
+pass, each with its failing case. The clock report fails at SS (112.2 ps
+against 100 ps; it ran with three balancing rounds, before commit 3c7a1c6)
+and passes at FF (95.2 ps), and the RC correlation fails::
+
+    flip-flops   7554 pins  insertion min   417.6  mean   472.4  max   529.8 ps  skew  112.2 ps  bound 100 ps  FAIL
+    capacitance              median   6.70%  90th  23.19%  bias  +0.26%  (limits 5% and 15%) FAIL
+    wire delay               median  14.69%  90th  37.50%  bias  -6.63%  (limits 5% and 15%) FAIL
+    66 endpoints lose more than 25 ps, 99.66% stay inside the margin (at least 99% must)
+
+.. image:: images/r19_final.png
+   :width: 300
+   :alt: final layout of run r19
+
+What it decides
+---------------
+
+Run r18 stays the best routed database, and the README keeps its figures.
+Run r19 shows that the misses run r18 left after route can be repaired
+before route, but that the buffers for a 20% slew margin, placed where the
+channel is already full, cost the router more than the misses cost the ECO.
+The next run should keep the hold uncertainty at the chain heads, which
+adds few cells, and either lower the slew margin or keep the slew buffers
+out of the bands beside the pin edges, and close the last misses with the
+ECO with new cells, whose route now keeps the untouched wires fixed.
+
+Not checked
+-----------
+
+The hand-off views of run r19 were built after this record was written and
+were not read here. The RC break-down was not run on run r19. The ECO with
+new cells was not run on run r19's database. Probe p21 did not reach
+detailed route.
