@@ -86,6 +86,10 @@ p20    4fd9d36  global route     -43.6     -          -23.6   0         -      7
                 probe, setup                          ps                         routed      routed
                 guard in the                                                     globally    globally
                 balancing
+r19    e5a137f  sign-off, clean  +12.7     0          -2.2    0         233    71,487      10,037
+                clone, 20                             ps                         routed      routed
+                passes and                            at FF
+                routed ECO
 p21    e5a137f  global route     -23.2     -          met     0         -      71,233      10,049
                 probe, 2 um                                                      routed      routed
                 keep-out beside                                                  globally    globally
