@@ -240,8 +240,9 @@ added here.
        misses are left for it.
      - the flow's example design (fixed and rerouted, no fixed wire moved);
        on run r18's database (run e18, before the wires were fixed) 359
-       cells added, route not finished; run r18 still shows 3 hold
-       endpoints and 258 slew pins
+       cells added, route not finished; run r18 shows 3 hold endpoints and
+       258 slew pins, run r19 2 hold endpoints (-2.2 ps at FF) and 26 slew
+       pins at SS, with 233 router markers against run r18's 47
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.
