@@ -254,7 +254,15 @@ ECO with new cells, whose route now keeps the untouched wires fixed.
 Not checked
 -----------
 
-The hand-off views of run r19 were built after this record was written and
-were not read here. The RC break-down was not run on run r19. The ECO with
+``make signoff`` built the hand-off views from run r19's final database
+and read each back; the hand-off check passed, and its failing case failed
+as it must::
+
+    handoff_check: ok   Liberty corners              slow 0.63 V 445.10425 ps, typical 0.70 V 350.30634 ps, fast 0.77 V 295.55383 ps
+    handoff_check: PASSED
+    handoff_flipped_pins: PASS, the check failed on the LEF and the fast Liberty as it must
+
+``make signoff`` itself exited 1, because the clock report and the RC
+correlation, two of the project's own checks, failed. The RC break-down was not run on run r19. The ECO with
 new cells was not run on run r19's database. Probe p21 did not reach
 detailed route.
