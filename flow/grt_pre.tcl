@@ -4,12 +4,16 @@ set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_GRT)
 set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_MARGIN_GRT)
 
 # Slew margin for the repair at global route
-# Run r18 ended with 258 pins over the slew limit at SS after route, and the
-# ECO with new cells that could fix them there costs about a full detailed
-# route on this block. Global route's estimates of single nets are off by up to
-# 23% at the 90th percentile of capacitance, so the repair here aims 20% under
-# the limit.
-set ::env(SLEW_MARGIN) 20
+# Run r18 (no margin) ended with 258 pins over the slew limit at SS after
+# route. Run r19 aimed 20% under the limit, which left 26 pins, but its
+# repair put 1,406 repeaters on long nets, 197 new buffers in the window
+# x 55 to 95 um, y 135 to 190 um beside the east pin edge of thread 2's even
+# bank, and the router left 173 of its 233 markers there (run r18: 47 in all).
+# Global route's capacitance estimate is off by 6.7% at the median (run r19's
+# correlation), so the repair aims 10% under the limit: the median error with
+# a little room, and about half the repeaters' margin. What still misses after
+# route is for the routed ECO.
+set ::env(SLEW_MARGIN) 10
 
 # Hold budget at the scan chains' first flip-flops
 # Run r18 missed hold by 40.9 ps at SS after route on the scan input of the

@@ -20,5 +20,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Run r10 fell to 188 markers after 17 passes in two hours and then rose
 # again. The router stops after 20 passes, so that a run that stalls still
 # writes its routed database, and the markers left are judged by sign-off
-# and listed, or taken up by the routed ECO.
-export DETAILED_ROUTE_END_ITERATION = 20
+# and listed, or taken up by the routed ECO. Run r18 was still falling at
+# its last passes (92, 49, 47 markers at passes 18 to 20), so the router has
+# four passes more; it stops sooner when no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 24
