@@ -263,7 +263,8 @@ added here.
      - medium
      - Kit-derived per-layer values tried; the error follows each net's
        neighbours, so the scale stays and the target stays open.
-     - runs/rc_breakdown.txt (run r13); RC correlation of run r18 (open)
+     - runs/rc_breakdown.txt (run r19, kit values 9.05% / 40.87% in
+       capacitance); RC correlation of run r19 (open)
    * - V7
      - Stage-margin losers held 300 to 850 ps of slack.
      - low

@@ -804,19 +804,35 @@ and not per layer. M8 and M9 take the extraction rules' values. Each final run
 measures the result against the target (runs/rc_correlation.txt).
 
 Per-layer values derived from the kit's extraction rules, at the spacing that
-run r13's routed nets see, were tried on run r13's placement without a new
-run (estimate). They match the extracted wire R to 0.02% and each net's
-extracted capacitance to 3.1% at the median once the net's own neighbours
-are known. Across nets, however, capacitance follows how much of a net's
-wire has metal one track away, which the estimate cannot know: nets with
-less than a fifth of their wire beside other metal extract 64% below the
-estimate at the median (runs/rc_breakdown.txt). The extraction also places
-each segment's coupling capacitance at its far end, which raises the
-extracted delay of long runs. With the kit's values the capacitance error
-would be 7.66% at the median and 18.95% at the 90th percentile, and the
-wire delay error 26.30% and 43.05%, against 6.44%, 21.97%, 14.40% and 36.06%
-with the present scale. The set-up therefore keeps the scale, and the
-correlation target stays open.
+routed nets see, were tried on run r13's and run r19's placements without a
+new run (estimate; runs/rc_breakdown.txt, run r19). They match the
+extracted wire R of 21,856 routed nets to 0.02% at the median, and the rules'
+side values, applied to each net's own neighbour spacing, give its extracted
+wire capacitance within 3.34% at the median and 13.85% at the 90th
+percentile. Across nets, however, the extracted capacitance per um follows
+how much of a net's wire has metal one track away, from 0.117 fF/um where
+less than a fifth of the wire has a neighbour to 0.219 fF/um where more than
+four fifths has, while global route's estimate is 0.21 fF/um on every net,
+since it knows only the layer. The extraction also places each long
+segment's coupling capacitance at its far end (18,917 of the 19,045 resistors
+over 300 ohm in run r19, 96.9 pF at the far ends against 0.8 pF at the
+driver ends), which raises the extracted delay of long runs. Three layer RC
+settings have been measured against the extraction at the slow corner:
+
+===============================  ==============  ==============  ============
+Layer RC                         capacitance,    wire delay,     run
+                                 median / 90th   median / 90th
+===============================  ==============  ==============  ============
+platform values, M2 to M7        bias -19.5%     bias -25.8%     r11
+one scale, R x1.10, C x1.24      6.69% / 23.21%  14.70% / 37.51% r19
+kit values from the rules        9.05% / 40.87%  21.56% / 40.70% r19 (estimate)
+===============================  ==============  ==============  ============
+
+No value per layer can meet 5% and 15%, since the spread lies across nets on
+the same layer. The set-up therefore keeps the scale, and the correlation
+target stays open with its figures and this cause. Meeting it needs an
+estimate that knows each net's neighbours, for example from global route's
+usage of each gcell, which the flow's estimate does not offer.
 
 Latency
 ~~~~~~~

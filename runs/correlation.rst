@@ -39,15 +39,21 @@ with the new floorplan.
 
 The break-down by layer, length, fanout, net kind and the share of each
 net's wire with metal beside it is in ``runs/rc_breakdown.txt``, for run
-r13; its generator did not finish on run r18 (record r18, "Not checked").
+r19 (its generator's first run to its end, on run r19's global-route
+snapshot, final database and extraction; commit 428861b's generator).
 By length and fanout, run r18's own figures are in
-``runs/rc_correlation.txt``. The error follows that share: nets with
-little metal beside them are estimated too high, and nets in dense regions
-slightly too low, so that no single value per layer meets the target. The
-per-layer values derived from the kit's extraction rules gave a
-capacitance error of 7.66% and 18.95% and a wire delay error of 26.30% and
-43.05% on run r13 (specification, "Layer RC"), so the scale stays and the
-target stays open.
+``runs/rc_correlation.txt``. Run r19's break-down shows the same cause as
+run r13's: the error follows the share of a net's wire with metal one track
+away. Nets with less than a fifth of their wire beside other metal extract
+0.117 fF/um against an estimate of 0.214 fF/um (+62.4% at the median), nets
+with more than four fifths 0.219 fF/um against 0.212 fF/um (-2.7% bias).
+Scan nets (+18.6%) and clock nets (+15.3%) run more alone and are estimated
+high; M7 nets are estimated 12% low. The kit's per-layer values, on the same
+snapshot, give 9.05% and 40.87% in capacitance and 21.56% and 40.70% in wire
+delay (estimate), worse than the present scale, while the kit's side values
+applied to each net's own neighbour spacing give the extracted capacitance
+within 3.34% and 13.85%. No single value per layer meets the target, so the
+scale stays and the target stays open (specification, "Layer RC").
 
 Stage margin
 ------------
