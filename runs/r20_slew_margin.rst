@@ -1,0 +1,134 @@
+r20 Lower slew margin, five balancing rounds, more router passes
+================================================================
+
+Run r20 is ``make signoff`` in a fresh clone of commit 137e17f, four
+threads in each tool and eight in detailed route. No file of the clone
+changed during the run. Its stages through the clock tree are probe p22's
+databases (record r19), copied into the clone's build folder with their
+stamps: synthesis to placement have run r19's inputs, and the clock tree
+stage's inputs differ from probe p22's only in the comment lines that
+commit 3c7a1c6 added to ``flow/cts_balance.tcl`` with the five rounds, so
+the clock tree stage was not run again (its stamp was rewritten to the
+commit's content, which is the one step of the run done by hand). Global
+route and every stage after it ran in the clone.
+
+Changes against run r19
+-----------------------
+
+Slew margin 20% -> 10% at global route. Run r19's repair put 1,406
+repeaters (``wire`` buffers) and 176 load-slew buffers on long nets. Of the
+buffers that global route's repair added, 197 sit in the window x 55 to
+95 um, y 135 to 190 um beside the east pin edge of thread 2's even bank,
+where run r19 left 173 of its 233 markers. Their inputs are chains of
+repeaters and the window register's long nets, not the banks' own pins.
+Global route's capacitance estimate is off by 6.7% at the median (record
+r19), so the repair now aims 10% under the limit.
+
+Five balancing rounds (commit 3c7a1c6, probe p22): earliest flip-flops at
+the tree 456.1 -> 497.9 ps against the 517.5 ps target (placement
+estimate, SS).
+
+24 detailed route passes instead of 20: run r18 was still falling at its
+last passes (92, 49, 47).
+
+The scan chain heads' 70 ps of hold uncertainty at global route is kept.
+
+Global route
+------------
+
+::
+
+    repair_design -verbose -slew_margin 10
+    [INFO RSZ-0034] Found 573 slew violations.
+    [INFO RSZ-0039] Resized 45 instances.
+    [INFO RSZ-0038] Inserted 1066 buffers in 573 nets.
+    Took 669 seconds: repair_design -verbose -slew_margin 10
+        final |      38 |     439 |       64 |      2 |    54 |    +0.0% |  -58.930 |   -11780.0 |    -1677.8 |     61 | u_scoreboard.send_hazard\[4\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 355 hold buffers.
+    [INFO FLW-0009] Clock core_clk slack -59.349
+
+=================================  ==========  ==========
+Figure at global route             run r19     run r20
+=================================  ==========  ==========
+slew repair                        827 nets,   573 nets,
+                                   1,582       1,066
+                                   buffers     buffers
+setup before repair, 25 ps margin  -112.5 ps   -128.4 ps
+setup after repair, no margin      -34.7 ps    -59.3 ps
+hold buffers                       463         355
+congested gcells, pass 5 / 10      547 / 38    566 / 51
+overflow at the end                0           0
+wire (um)                          1,778,373   1,788,991
+cells, cell area (um2)             71,487,     70,776,
+                                   10,037      9,923
+stage time                         72 min      57 min
+thread 2, even bank's east band,   92.2 /      90.5 /
+M3 / M5 used                       93.5%       92.3%
+thread 2, odd bank's west band     92.0 /      92.2 /
+                                   91.5%       90.7%
+thread 1, even bank's east band    70.6 /      69.4 /
+                                   80.3%       76.5%
+thread 1, odd bank's west band     83.6 /      82.7 /
+                                   87.0%       85.3%
+=================================  ==========  ==========
+
+The lower margin took 516 buffers and 711 cells off global route's
+result, and the bands beside the pin edges lost 1 to 4 points. Setup at
+global route lost 24.6 ps: the setup repair started 15.9 ps further
+behind (the nets that the 20% margin had buffered are slower now) and with
+651 failing endpoints instead of 357, and it recovered less of it.
+
+What fills the bands beside the pin edges
+-----------------------------------------
+
+Each bank's merge logic reads ``rd_out[i]`` and drives ``wd_in[i]`` of the
+same macro, and the macro has them on the same edge 19.5 um apart
+(``rd_out`` from 0.05 to 12.3 um along the edge, ``wd_in`` from 19.5 to
+31.8 um). Every one of the 256 bits of each bank therefore needs at least
+19.5 um of north-south wire, about 5 mm per pin edge, and the placer puts
+the merge cells 2 to 8 um from the edge (median 3.3 to 4.5 um on all ten
+banks in channel AB, run r19's global-route database), so that wire runs in
+M3 and M5 right beside the edge. In thread 2's even bank 550 of the 776
+sinks of the bank's pins lie more than 10 um north or south of their pin.
+The same holds for every bank in channel AB; threads 1 and 2 differ in
+what else crosses their bands, the write buses that come up channel AB
+from the crossing gap.
+
+Probe p23: the routed ECO with new cells on run r19
+---------------------------------------------------
+
+Probe p23 ran ``flow/eco_cells.tcl`` of commit 137e17f on run r19's routed
+database (after its Vt swap ECO), four threads, with the router limited to
+10 passes, while run r20's global route ran. Its steps up to the router
+ran as designed::
+
+    eco_cells: before, fast hold slack -2.2 ps, total -2.2 ps, 1 endpoints missing
+    eco_cells: before, 26 pins over their slew limit, 0 over their capacitance limit
+    eco_cells: 53 cells added for slew and capacitance
+    eco_cells: 67 cells added for hold
+    eco_cells: legalised with no standing cell free, 0 standing cells free to move
+    eco_cells: 243 nets to route again of 75718, 0 of them on the clock
+    eco_cells: 69513 wires fixed, 5951 left routed within 0.5 um of 122 changed cells
+    eco_cells: step freeze_wires took 1.02 min, memory 3996 MB, peak 3996 MB
+
+The router's first pass then grew as no full route does::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:43, memory = 18598.16 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:05:49, memory = 30168.54 (MB).
+        Completing 30% with 1612 violations.
+        elapsed time = 00:08:38, memory = 39071.74 (MB).
+
+Run r19's full route on eight threads held 11.4, 17.6 and 23.9 GB at the
+same points and 33.0 GB at the end of its first pass. The probe's first
+pass gained about 11 GB per tenth of the die on four threads, and with 44
+of the machine's 47 GB in use it was stopped at that point, so that run
+r20's global route would not be killed. The ECO with new cells cannot
+finish on this block on this machine as it stands: the first pass visits
+every part of the die whatever the wires' status, and at the rate seen it
+would need far more memory than the machine has (the rate is an
+extrapolation from three points, not a measurement). Why the fixed wires
+cost more than a full route's was not traced. The misses that need new cells must therefore
+be repaired before detailed route, as runs r19 and r20 do.
