@@ -132,3 +132,42 @@ would need far more memory than the machine has (the rate is an
 extrapolation from three points, not a measurement). Why the fixed wires
 cost more than a full route's was not traced. The misses that need new cells must therefore
 be repaired before detailed route, as runs r19 and r20 do.
+
+Probe p24: the pin-edge keep-out again, with run r20's settings
+---------------------------------------------------------------
+
+Probe p24 is commit f88796e with probe p21's keep-out (2 um hard blockages
+beside the pin edges of threads 0 to 4 in channel AB, rows cut there before
+the tap cells), from run r19's synthesis through global route, beside run
+r20's detailed route, four threads. It asks whether the keep-out, which
+run r19's settings showed easing global route, still does so with the 10%
+slew margin and five balancing rounds. The bands here are 8 um wide, so
+that they hold the keep-out and the cells beyond it in both runs:
+
+=================================  ==========  ==========
+Figure at global route             run r20     probe p24
+=================================  ==========  ==========
+congested gcells, pass 5 / 10      566 / 51    301 / 2
+setup after repair, no margin      -59.3 ps    -56.3 ps
+slew repair                        573 nets,   580 nets,
+                                   1,066       1,090
+                                   buffers     buffers
+hold buffers                       355         560
+wire (um)                          1,788,991   1,812,692
+cells, cell area (um2)             70,776,     70,756,
+                                   9,923       9,954
+thread 2, even bank, 8 um east     90.5 /      90.0 /
+band, M3 / M5 used                 91.5%       91.7%
+thread 2, odd bank, 8 um west      92.4 /      90.0 /
+band                               90.6%       92.1%
+thread 1, even bank, 8 um east     80.5 /      85.8 /
+band                               83.8%       89.9%
+thread 1, odd bank, 8 um west      88.1 /      87.3 /
+band                               88.8%       89.7%
+=================================  ==========  ==========
+
+As with run r19's settings, the keep-out halves the congested gcells that
+global route reports, but the bands beside the pin edges carry the same
+load, since what fills them is the banks' own merge wiring (above). It
+costs 205 more hold buffers and 24 mm more wire. Whether the router
+converges better with it is open, since no detailed route has run with it.
