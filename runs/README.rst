@@ -158,6 +158,10 @@ r19    2,910        463           scan chain heads at 70 ps of hold
                                   uncertainty at global route
 p21    2,869        490           keep-out beside the pin edges
 p22    2,823        -             five balancing rounds
+r20    2,823        355           slew margin 10% at global route (clock
+                                  tree of probe p22)
+p24    2,862        560           keep-out beside the pin edges with
+                                  run r20's settings
 p20    2,784        930           setup guard in the balancing
 =====  ===========  ============  =====================================
 
