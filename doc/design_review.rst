@@ -226,8 +226,8 @@ added here.
      - HB delay cells freed for the tree stage's hold repair, small gated
        trees rebuilt by distance, early leaves balanced, skew bound of
        100 ps derived from the hold budget.
-     - run r18 (3,314 hold buffers); clock report, 108.2 ps at SS (open)
-       and 95.0 ps at FF
+     - run r18 (3,314 hold buffers); clock report of run r20, 98.1 ps at
+       SS and 85.3 ps at FF (passes)
    * - V3
      - The routed ECO could not add a cell, so 105 hold misses at FF and 441
        slew misses stayed.
@@ -235,36 +235,38 @@ added here.
      - Open. ``flow/eco_cells.tcl`` (``make eco-cells``) adds hold buffers
        and slew repair, legalises them, makes every untouched wire FIXED
        and routes only the changed nets again; not yet chained to the final
-       stage. Global route's repair now keeps a 20% slew margin and extra
-       hold uncertainty at the scan chain heads (run r19), so that fewer
-       misses are left for it.
+       stage. On this block its router ran out of memory in its first
+       pass (probe p23), so the misses must be repaired before detailed
+       route: global route's repair keeps a slew margin (20% in run r19,
+       10% in run r20) and extra hold uncertainty at the scan chain heads.
      - the flow's example design (fixed and rerouted, no fixed wire moved);
        on run r18's database (run e18, before the wires were fixed) 359
        cells added, route not finished; run r18 shows 3 hold endpoints and
        258 slew pins, run r19 2 hold endpoints (-2.2 ps at FF) and 26 slew
-       pins at SS, with 233 router markers against run r18's 47
+       pins at SS with 233 router markers, run r20 20 hold endpoints
+       (-12.6 ps at FF) and 88 slew pins at SS with 23 markers (open)
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.
      - high
      - Columns A and B stacked around one 42.5 um crossing gap; the gather
        logic in channel AB found as the main load.
-     - run r18: 47 markers after 20 passes in 2 h 21 min (open)
+     - run r20: 23 markers after 24 passes in 2 h 20 min, all at the
+       banks' pin access in channel AB (open)
    * - V5
      - IR drop 3.76% on VDD north of column C's gap.
      - high
      - The first rail above each macro had lost its via stacks; the macro
        grid's top halo is 1.8 um, and M8 and M9 carry a strap of each net
        every 20 um.
-     - placed estimate (make ir-placed); run r18's sign-off, VDD 0.69% and
-       VSS 0.87%
+     - placed estimate (make ir-placed); run r20's sign-off, 0.85%
    * - V6
      - Layer RC was one scale fitted to run r11.
      - medium
      - Kit-derived per-layer values tried; the error follows each net's
        neighbours, so the scale stays and the target stays open.
      - runs/rc_breakdown.txt (run r19, kit values 9.05% / 40.87% in
-       capacitance); RC correlation of run r19 (open)
+       capacitance); RC correlation of run r20, 6.41% / 22.37% (open)
    * - V7
      - Stage-margin losers held 300 to 850 ps of slack.
      - low

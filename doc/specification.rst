@@ -819,14 +819,14 @@ over 300 ohm in run r19, 96.9 pF at the far ends against 0.8 pF at the
 driver ends), which raises the extracted delay of long runs. Three layer RC
 settings have been measured against the extraction at the slow corner:
 
-===============================  ==============  ==============  ============
-Layer RC                         capacitance,    wire delay,     run
-                                 median / 90th   median / 90th
-===============================  ==============  ==============  ============
-platform values, M2 to M7        bias -19.5%     bias -25.8%     r11
-one scale, R x1.10, C x1.24      6.69% / 23.21%  14.70% / 37.51% r19
-kit values from the rules        9.05% / 40.87%  21.56% / 40.70% r19 (estimate)
-===============================  ==============  ==============  ============
+===============================  ===============  ===============  ==============
+Layer RC                         capacitance,     wire delay,      run
+                                 median / 90th    median / 90th
+===============================  ===============  ===============  ==============
+platform values, M2 to M7        bias -19.5%      bias -25.8%      r11
+one scale, R x1.10, C x1.24      6.69% / 23.21%   14.70% / 37.51%  r19
+kit values from the rules        9.05% / 40.87%   21.56% / 40.70%  r19 (estimate)
+===============================  ===============  ===============  ==============
 
 No value per layer can meet 5% and 15%, since the spread lies across nets on
 the same layer. The set-up therefore keeps the scale, and the correlation
@@ -988,21 +988,22 @@ global place    a register next to every port, found from the port by the
 clock tree      one clock; the macros' clock pins taken off the tree before
                 it and hung on it after; the SDC read again, so that the port
                 budgets follow the built tree
-global route    the repaired clock tree; its repair keeps a 20% slew margin
+global route    the repaired clock tree; its repair keeps a 10% slew margin
                 and gives the scan chains' first flip-flops 70 ps of hold
                 uncertainty instead of 10 ps, because global route estimates
                 their long scan wires from the west edge high; it keeps the
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
-detailed route  a global route without overflow; at most 20 passes, then the
+detailed route  a global route without overflow; at most 24 passes, then the
                 routed ECO on the extracted wires. The ECO with new cells
                 (``make eco-cells``) makes every untouched wire FIXED, so
                 that the router moves only the changed nets and the wires
                 beside the new cells, and sets them back to ROUTED after.
                 Its detailed route still loads the whole design and sweeps
-                the whole die in its first pass, about as much memory as the
-                full route, so it runs when no other route or sign-off run is
-                running.
+                the whole die in its first pass; on this block it grew past
+                39 GB in the first 30% of that pass on four threads (probe
+                p23), so it cannot finish here, and a block of this size must
+                repair hold and slew before detailed route.
 final           extraction and GDS, then the own checks, the sign-off
                 command and the hand-off views
 ==============  ================================================================

@@ -98,6 +98,21 @@ p22    e5a137f  clock tree       -129.6    -          +8.4    -         -      -
                 probe, five                           ps
                 balancing
                 rounds
+r20    137e17f  sign-off, clone  +9.3      0          -12.6   0         23     70,776      9,923
+                from probe                            ps                         routed      routed
+                p22's clock                           at FF                      globally    globally
+                tree, 24 passes
+                and routed ECO
+p23    137e17f  routed ECO with  -         -          -       -         -      -           -
+                new cells on
+                run r19,
+                stopped in its
+                first router
+                pass (memory)
+p24    f88796e  global route     -56.3     -          met     0         -      70,756      9,954
+                probe, keep-out                                                  routed      routed
+                with run r20's                                                   globally    globally
+                settings
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -142,6 +157,10 @@ Records:
   hold uncertainty in the repair at global route, with the probes of a
   keep-out beside the pin edges (p21) and of five balancing rounds (p22)
   (``r19_repair_margins.rst``)
+- r20: a whole route with a 10% slew margin, five balancing rounds and
+  24 router passes, with the probes of the routed ECO with new cells on run
+  r19 (p23) and of the keep-out with run r20's settings (p24)
+  (``r20_slew_margin.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -132,6 +132,116 @@ are wires that end 13 to 37 nm short of its edge on M2 and M4. These 13
 are at the macros' pin access itself; the other 10, between two nets on
 M4, M6 and V3, lie in the band beside the edge.
 
+Routed ECO
+----------
+
+The Vt swap ECO (``flow/eco.tcl``) found setup met at SS and hold 6.2 ps
+short at FF, and slowed 71 cells in two rounds::
+
+    eco: before, slow setup slack 9.3 ps, total 0.000 ns
+    eco: before, slow hold slack 2.6 ps, total 0.000 ns
+    eco: before, fast hold slack -6.2 ps, total -0.100 ns
+    eco: hold round 1, 43 cells slowed, hold slack 5.8 ps slow, -5.2 ps fast
+    eco: hold round 2, 28 cells slowed, hold slack 6.0 ps slow, -3.6 ps fast
+    eco: after, slow setup slack 9.3 ps, total 0.000 ns
+    eco: after, fast hold slack -3.6 ps, total -0.029 ns
+
+Setup after route is +9.3 ps at SS, although global route ended at
+-59.3 ps (runs r18 and r19 went from -26.9 and -34.7 ps at global route to
++10.9 and +12.7 ps). How the 68.6 ps split between wire, clock and the
+paths' order was not traced.
+
+Sign-off
+--------
+
+The sign-off command ended SIGNOFF FAIL with 22 checks passed. The one
+failure is the pending row of DRC, which must go since nothing fails under
+it any more; the rest are open on the pending list::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 88 pins over; worst _087668_/B2 0.5714 ns (at most 0.32), place36060/A 0.5384 ns (at most 0.32)
+            fail slew/func/TT: 34 pins over; worst _087668_/B2 0.4024 ns (at most 0.32), ...
+            fail slew/func/FF: 25 pins over; worst _054318_/A1 0.3568 ns (at most 0.32), ...
+    OPEN  slack        32 of 36 items passed
+            fail hold/func/TT: -0.004827 ns (at least 0), in_valid to u_intake.link_data[95]$_DFFE_PP_/D; 1 of 18825 endpoints miss
+            fail hold/func/FF: -0.012615 ns (at least 0), in_valid to u_intake.link_data[95]$_DFFE_PP_/D; 20 of 18825 endpoints miss
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 9 shorts: _001972_ to u_regfile.g_thread[2].u_bank_odd.rdata[202], net34195 to net40372, ...
+    OPEN  routing      4 of 10 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row carronade_ta:drc: remove the row
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+    SIGNOFF FAIL carronade_ta (not signed off): 22 passed; failed: drc; open: routing, lvs, slack, electrical
+
+The row is removed (this commit). The DRC deck found no marker in the 120
+windows that it drew; the other 480 windows were not checked.
+
+=============================  ==========================  ==========================  ==========================
+Figure                         run r18                     run r19                     run r20
+=============================  ==========================  ==========================  ==========================
+setup, func/SS                 +10.9 ps                    +12.7 ps                    +9.3 ps
+hold, SS / TT / FF             -40.9 / -23.4 / -15.0 ps    +6.6 / +0.9 / -2.2 ps       +6.0 / -4.8 / -12.6 ps
+hold endpoints missing, FF     6                           2                           20
+slew over the limit, SS/TT/FF  258 / 73 / 70 pins          26 / 14 / 9 pins            88 / 34 / 25 pins
+worst slew, SS                 540 ps                      523 ps                      571 ps
+router markers                 47 after 20 passes          233 after 20 passes         23 after 24 passes
+detailed route                 2 h 21 min                  4 h 05 min                  2 h 20 min
+DRC markers                    4 in 2 rules                36 in 7 rules               0 (120 of 600 windows)
+LVS shorts                     13                          30                          9
+flip-flop skew, SS / FF        108.2 / 95.0 ps             112.2 / 95.2 ps             98.1 / 85.3 ps
+(clock report)
+port registers from the mean   32.9 ps                     31.4 ps                     29.6 ps
+IR drop                        0.69% VDD, 0.87% VSS        0.85%                       0.85%
+power at TT, bench workload    100.4 mW                    100.7 mW                    100.6 mW
+cells, cell area               70,477, 9,819 um2           71,487, 10,037 um2          70,776, 9,923 um2
+wire after route               1.62 m                      1.62 m                      1.62 m
+layer RC, capacitance          6.65% / 22.76%              6.70% / 23.19%              6.41% / 22.37%
+layer RC, wire delay           14.39% / 37.40%             14.69% / 37.50%             14.26% / 36.37%
+stage margin                   99.78%                      99.66%                      99.69%
+=============================  ==========================  ==========================  ==========================
+
+The hold misses at FF are short paths (how much hold slack global route
+gave them was not read): the input
+``in_valid`` through four cells into ``u_intake.link_data[95]``, whose
+capturing clock arrives 53 ps after the port register that the input
+delay refers to, and the writeback buffer's entries into the write bus
+registers. The Vt swap ECO measured -6.2 ps at FF before its swaps and
+-3.6 ps after them on its own extraction, against -12.6 ps at sign-off;
+that gap of 9 ps between the two timings was not traced. Figures through
+the macros, the power and the IR drop rest on the macros' typical-only
+view and 3 mW per macro, so they are estimates.
+
+The project's own checks: the four-state simulation, the floorplan and
+scan check on the final database, the scan shift simulation, the stage
+margin and, for the first time, the clock report pass, each with its
+failing case. The RC correlation fails::
+
+    flip-flops   7554 pins  insertion min   418.0  mean   460.7  max   516.1 ps  skew   98.1 ps  bound 100 ps  PASS
+    flip-flops   7554 pins  insertion min   234.3  mean   262.5  max   319.6 ps  skew   85.3 ps  bound 100 ps  PASS
+    capacitance              median   6.41%  90th  22.37%  bias  +0.31%  (limits 5% and 15%) FAIL
+    wire delay               median  14.26%  90th  36.37%  bias  -6.45%  (limits 5% and 15%) FAIL
+    60 endpoints lose more than 25 ps, 99.69% stay inside the margin (at least 99% must)
+
+.. image:: images/r20_final.png
+   :width: 300
+   :alt: final layout of run r20
+
+What it decides
+---------------
+
+Run r20 is the best routed database so far, and the README takes its
+figures: the fewest router markers (23), no DRC marker in the windows
+drawn, the fewest LVS shorts (9), hold met at SS, and the skew inside its
+bound at both corners. The lower slew margin traded slew pins (26 -> 88 at
+SS) for routing (233 -> 23 markers), and the 20 hold endpoints at FF are
+the new largest timing miss. Both classes need new cells, which the routed
+ECO cannot add on this machine (probe p23), so the next run must repair
+them before detailed route: a hold margin at the fast corner at global
+route for the short paths named above, and a slew margin between 10% and
+20% aimed at the nets that miss rather than at every net. The 23 markers
+sit at the macros' pin access in channel AB and are the next routing
+target.
+
 Probe p23: the routed ECO with new cells on run r19
 ---------------------------------------------------
 
