@@ -1,7 +1,9 @@
 # Routed ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The constraints of placement, which give the ports their clock only; the
+# project's constraints are read again below on the routed clock tree.
+load_design 5_3_fillcell.odb 3_place.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -9,8 +11,33 @@ set block [ord::get_db_block]
 # Extracted by flow/eco_extract.tcl with the same rules as the final report.
 # The file is read once for each corner: read once for both, the fast
 # corner's hold came out a few ps off.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+proc eco_read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    }
+}
+eco_read_parasitics
+
+# Read the constraints again on the routed clock tree
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Global route's constraints
+# chose it on the tree's estimate, and sign-off chooses it again on the routed
+# database: in run r20 the two were different registers, and the input
+# in_valid met hold at FF by 7.6 ps in the flow's timing but missed it by
+# 12.6 ps at sign-off, so this ECO did not see the miss. The constraints are
+# read as the clock tree stage reads them (flow/cts_post.tcl), once the routed
+# parasitics are in, and the parasitics are read again after them, since a
+# load set by the constraints is timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+eco_read_parasitics
+if {![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0} {
+    error "eco: the constraints chose no register at the mean clock arrival"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "eco: port budgets count from [lindex [split $key ,] 1] (clock [lindex [split $key ,] 0])"
 }
 
 # Measure what is left
