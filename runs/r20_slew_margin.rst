@@ -226,6 +226,24 @@ failing case. The RC correlation fails::
    :width: 300
    :alt: final layout of run r20
 
+Hand-off
+--------
+
+``make signoff`` went on to ``make handoff``, ``make handoff-check`` and
+its failing case on run r20's final database. The views read back with
+every pin and direction matching the RTL's 982 port bits::
+
+    handoff_check: ok   Liberty corners              slow 0.63 V 438.00815 ps, typical 0.70 V 346.13004 ps, fast 0.77 V 293.24811 ps
+    handoff_check: ok   SPEF annotation              145 drivers without parasitics, 0 of them with loads, 0 partly annotated
+    handoff_check: ok   GDS outline                  198.720 x 298.080 um from (0.000, 0.000), die 198.720 x 298.080 um
+    handoff_check: ok   GDS pin labels               984 labels against 984 ports and supplies, 0 missing, 0 extra
+    handoff_check: PASSED
+    handoff_flipped_pins: PASS, the check failed on the LEF and the fast Liberty as it must
+    signoff: sign-off command exit 1, own checks exit 2
+
+``make signoff`` exits non-zero because the sign-off command and the RC
+correlation check fail, as recorded above.
+
 What it decides
 ---------------
 
