@@ -8,8 +8,10 @@ execution unit around it and what it delivers. The behaviour at the pins is
 given in the Carronade-TA interface, and the internal plan in the
 Carronade-TA specification.
 
-The figures below come from run r18, the last complete run, unless a line
-says otherwise. The design is not yet signed off.
+The figures below come from run r18, the run of release 1.0, unless a line
+says otherwise; the clock section gives run r20's, the best routed run since
+(record r20), which kept run r18's floorplan, pins and grid. The design is
+not yet signed off.
 
 Views
 -----
@@ -1014,15 +1016,15 @@ functional mode and ``scan_clk`` at 10 ns in the shift mode, through one
 clock tree. The block has no generated or asynchronous clock.
 
 =============================================  ======  ======  ======
-Figure (ps, run r18)                           SS      TT      FF
+Figure (ps, run r20)                           SS      TT      FF
 =============================================  ======  ======  ======
-flip-flop insertion delay, least               418.7   -       229.1
-flip-flop insertion delay, mean                474.1   -       268.1
-flip-flop insertion delay, greatest            526.9   -       324.1
-mean clock arrival at the port registers       467.3   336.9   264.7
-largest port register offset from that mean    32.9    32.2    32.7
-clock tree path of the Liberty view, min       321.4   241.1   194.3
-clock tree path of the Liberty view, max       472.1   372.6   315.5
+flip-flop insertion delay, least               418.0   -       234.3
+flip-flop insertion delay, mean                460.7   -       262.5
+flip-flop insertion delay, greatest            516.1   -       319.6
+mean clock arrival at the port registers       453.8   328.8   259.1
+largest port register offset from that mean    29.6    28.4    27.9
+clock tree path of the Liberty view, min       327.0   250.0   201.7
+clock tree path of the Liberty view, max       468.3   370.1   313.5
 =============================================  ======  ======  ======
 
 The clock report measures the flip-flops' insertion delay at SS and FF only.
@@ -1030,13 +1032,13 @@ The Liberty rows give the least of the rising and falling values of the
 minimum path and the greatest of the maximum path.
 
 Quote the block to your clock tree with the mean clock arrival at its port
-registers as the latency of ``clk``: 467.3 ps at SS, 336.9 ps at TT and
-264.7 ps at FF. The port budgets below count from that arrival, so a tree that
+registers as the latency of ``clk``: 453.8 ps at SS, 328.8 ps at TT and
+259.1 ps at FF (run r20; run r18: 467.3, 336.9 and 264.7 ps). The port budgets below count from that arrival, so a tree that
 balances ``clk`` with this latency sees the budgets as they are specified.
-Each port register may be clocked up to 62.5 ps from the mean, and in run r18
-every one of the 1,041 port registers was within 32.9 ps of it. The
-flip-flop skew of 108.2 ps at SS is internal to the block (against its own
-bound of 100 ps, an open item).
+Each port register may be clocked up to 62.5 ps from the mean, and in run r20
+every one of the 1,041 port registers was within 29.6 ps of it. The
+flip-flop skew of 98.1 ps at SS and 85.3 ps at FF is internal to the block
+and within its own bound of 100 ps (run r18: 108.2 ps at SS).
 
 Reset
 -----
@@ -1082,7 +1084,10 @@ heavier, time the ports with the Liberty views, which carry neither.
 In run r18 setup was met on every path at SS, TT and FF, the ports' paths
 included. Hold inside the block missed on the path from ``scan_in[5]`` to a
 scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
-endpoints at FF. Every input, scan inputs included, has a port buffer, and
+endpoints at FF. In run r20 hold is met at SS and misses at FF on 20
+endpoints by up to 12.6 ps, the worst on the path from the input
+``in_valid`` into the intake's link register. Every input, scan inputs
+included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
 they do not change what you must meet.
 
