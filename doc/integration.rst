@@ -1084,9 +1084,9 @@ heavier, time the ports with the Liberty views, which carry neither.
 In run r18 setup was met on every path at SS, TT and FF, the ports' paths
 included. Hold inside the block missed on the path from ``scan_in[5]`` to a
 scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
-endpoints at FF. In run r20 hold is met at SS and misses at FF on 20
-endpoints by up to 12.6 ps, the worst on the path from the input
-``in_valid`` into the intake's link register. Every input, scan inputs
+endpoints at FF. In run e20 (run r20's routed database) hold is met at SS
+and TT and misses at FF on 19 endpoints by up to 7.9 ps, the worst on the
+path from the input ``in_valid`` into the intake's link register. Every input, scan inputs
 included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
 they do not change what you must meet.

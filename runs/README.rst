@@ -100,9 +100,15 @@ p22    e5a137f  clock tree       -129.6    -          +8.4    -         -      -
                 rounds
 r20    137e17f  sign-off, clone  +9.3      0          -12.6   0         23     70,776      9,923
                 from probe                            ps                         routed      routed
-                p22's clock                           at FF                      globally    globally
+                p22's clock                           at FF
                 tree, 24 passes
                 and routed ECO
+e20    057373e  routed ECO       +9.3      0          -7.9    0         23     70,776      9,923
+                again on run                          ps                         routed      routed
+                r20, the                              at FF
+                constraints
+                read on the
+                routed tree
 p23    137e17f  routed ECO with  -         -          -       -         -      -           -
                 new cells on
                 run r19,

@@ -244,15 +244,64 @@ every pin and direction matching the RTL's 982 port bits::
 ``make signoff`` exits non-zero because the sign-off command and the RC
 correlation check fail, as recorded above.
 
+Run e20: the routed ECO with the constraints read on the routed tree
+---------------------------------------------------------------------
+
+The sign-off command reads the project's constraints on the final database,
+so that the port budgets count from the register nearest the mean clock
+arrival of the routed tree. The flow read them at the clock tree and wrote
+them on; the routed ECO timed the ports against the register that the
+clock tree stage had chosen. With the flow's own constraints on run r20's
+final database (a session of OpenROAD at FF with the final extraction),
+``in_valid`` met hold at ``u_intake.link_data[95]`` by 7.6 ps, while
+sign-off found it 12.6 ps short: the two references differ by 20 ps at FF.
+Commit 057373e makes the routed ECO read the constraints again after the
+routed parasitics (``flow/eco.tcl``), as the clock tree stage does.
+
+Run e20 is ``make signoff`` in a clone of commit 057373e with run r20's
+build folder up to the fill cells copied in; only the routed ECO and the
+stages after it ran. Its ECO::
+
+    eco: port budgets count from u_mr_port.push_data[140]$_DFF_P_/CLK (clock core_clk)
+    eco: before, slow hold slack 2.6 ps, total 0.000 ns
+    eco: before, fast hold slack -11.4 ps, total -0.112 ns
+    eco: hold round 1, 47 cells slowed, hold slack 5.8 ps slow, -6.7 ps fast
+    eco: hold round 2, 28 cells slowed, hold slack 6.0 ps slow, -6.7 ps fast
+    eco: after, slow setup slack 9.3 ps, total 0.000 ns
+    eco: after, fast hold slack -6.7 ps, total -0.036 ns
+
+It now sees the input's miss (-11.4 ps against sign-off's -12.6 ps, since
+it chose another register near the mean), and its Vt swaps took it to
+-6.7 ps, where no cell on the path is left to slow. The sign-off command
+ended SIGNOFF OPEN with 23 checks passed (DRC passes now that its pending
+row is gone)::
+
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.007915 ns (at least 0), in_valid to u_intake.link_data[95]$_DFFE_PP_/D; 19 of 18825 endpoints miss
+    SIGNOFF OPEN carronade_ta (not signed off): 23 passed; open: routing, lvs, slack, electrical
+
+=============================  ==========================  ==========================
+Figure                         run r20                     run e20
+=============================  ==========================  ==========================
+hold, SS / TT / FF             +6.0 / -4.8 / -12.6 ps      +6.0 / +0.9 / -7.9 ps
+hold endpoints missing, TT/FF  1 / 20                      0 / 19
+cells slowed by the ECO        71                          75
+setup, func/SS                 +9.3 ps                     +9.3 ps
+=============================  ==========================  ==========================
+
+Routing, DRC, LVS, slew, skew, power, IR drop, layer RC and the stage
+margin (99.69%) are run r20's, since the ECO swaps only implant layers.
+The own checks gave the same results as on run r20.
+
 What it decides
 ---------------
 
-Run r20 is the best routed database so far, and the README takes its
-figures: the fewest router markers (23), no DRC marker in the windows
+Run r20, with the ECO of run e20, is the best routed database so far,
+and the README takes its figures: the fewest router markers (23), no DRC marker in the windows
 drawn, the fewest LVS shorts (9), hold met at SS, and the skew inside its
 bound at both corners. The lower slew margin traded slew pins (26 -> 88 at
-SS) for routing (233 -> 23 markers), and the 20 hold endpoints at FF are
-the new largest timing miss. Both classes need new cells, which the routed
+SS) for routing (233 -> 23 markers), and the hold endpoints at FF (19
+after run e20's ECO, -7.9 ps) are the new largest timing miss. Both classes need new cells, which the routed
 ECO cannot add on this machine (probe p23), so the next run must repair
 them before detailed route: a hold margin at the fast corner at global
 route for the short paths named above, and a slew margin between 10% and

@@ -9,7 +9,7 @@ carronade_ta,die_area_um2,59234.5
 carronade_ta,die_aspect,1.5
 carronade_ta,excepted_endpoints,4
 carronade_ta,exceptions,6
-carronade_ta,hold_slack_ns,-0.012615
+carronade_ta,hold_slack_ns,-0.007915
 carronade_ta,max_delays_ns,0.625
 carronade_ta,period_ns,1.25
 carronade_ta,power_mw,100.592
