@@ -244,7 +244,9 @@ added here.
        cells added, route not finished; run r18 shows 3 hold endpoints and
        258 slew pins, run r19 2 hold endpoints (-2.2 ps at FF) and 26 slew
        pins at SS with 233 router markers, run r20 20 hold endpoints
-       (-12.6 ps at FF) and 88 slew pins at SS with 23 markers (open)
+       (-12.6 ps at FF) and 88 slew pins at SS with 23 markers; run e20's
+       ECO, reading the constraints on the routed tree, 19 endpoints
+       (-7.9 ps at FF) (open)
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.

@@ -995,7 +995,10 @@ global route    the repaired clock tree; its repair keeps a 10% slew margin
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
 detailed route  a global route without overflow; at most 24 passes, then the
-                routed ECO on the extracted wires. The ECO with new cells
+                routed ECO on the extracted wires, which reads the
+                constraints again once the routed parasitics are in, so
+                that the port budgets count from the register that
+                sign-off chooses on the routed tree. The ECO with new cells
                 (``make eco-cells``) makes every untouched wire FIXED, so
                 that the router moves only the changed nets and the wires
                 beside the new cells, and sets them back to ROUTED after.
