@@ -291,7 +291,16 @@ setup, func/SS                 +9.3 ps                     +9.3 ps
 
 Routing, DRC, LVS, slew, skew, power, IR drop, layer RC and the stage
 margin (99.69%) are run r20's, since the ECO swaps only implant layers.
-The own checks gave the same results as on run r20.
+The own checks gave the same results as on run r20. Run e20's ``make
+signoff`` rebuilt the hand-off views from its final database, and they
+passed the hand-off check, whose failing case failed as it must::
+
+    handoff_check: PASSED
+    handoff_flipped_pins: PASS, the check failed on the LEF and the fast Liberty as it must
+    signoff: sign-off command exit 0, own checks exit 2
+
+The sign-off command exits 0 on an OPEN verdict; ``make signoff`` fails
+on the RC correlation check.
 
 What it decides
 ---------------
