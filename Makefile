@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage inputs
 TECH_INPUTS = flow/tech_setup.py flow/config.mk
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/carronade_ta_func.sdc
-FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/port_registers.tcl flow/place_post.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gated_leaves.tcl flow/cts_balance.tcl

@@ -76,6 +76,24 @@ place_bank [dict get $banks 5,odd] $column_c [expr {$top - $pitch}] MY $halo
 place_bank [dict get $banks 6,even] $column_c [expr {$core_y + $pitch}] MY $halo
 place_bank [dict get $banks 6,odd] $column_c $core_y MY $halo
 
+# Keep the pin edges in channel AB clear
+# Every pin of a bank lies on the edge that faces the channel, and the merge
+# logic was placed 2 to 8 um from it, so the router had no room left for pin
+# access there (run r20: 13 of its 23 markers reach into or stop short of a
+# bank's pin). A hard blockage 2 um wide beyond each halo keeps cells off
+# those edges, and flow/tapcell.tcl cuts the rows under it.
+set pin_keepout 2.0
+for {set thread 0} {$thread < 5} {incr thread} {
+    set y [lindex $slots $thread]
+    set y1 [expr {round(($y - $halo) * $dbu)}]
+    set y2 [expr {round(($y + $height + $halo) * $dbu)}]
+    foreach {xa xb} [list [expr {$column_a + $width + $halo}] [expr {$column_a + $width + $halo + $pin_keepout}] \
+                         [expr {$column_b - $halo - $pin_keepout}] [expr {$column_b - $halo}]] {
+        odb::dbBlockage_create $block [expr {round($xa * $dbu)}] $y1 [expr {round($xb * $dbu)}] $y2
+    }
+}
+puts "macros: hard blockages of $pin_keepout um beside the ten pin edges in channel AB"
+
 # Keep the south mouth of channel AB clear
 # The placer would fill it with logic, and routes into the channel crowd there.
 # The blockage stops at the core's edge.
