@@ -8,6 +8,12 @@ foreach pin $::scan_head_clock_pins {
     unset_clock_uncertainty -hold $pin
 }
 
+# Take the hold budget of the losing classes off again
+if {![info exists ::hold_budget_pins]} { error "grt_post: flow/grt_pre.tcl set no hold budget pins" }
+foreach pin $::hold_budget_pins {
+    unset_clock_uncertainty -hold $pin
+}
+
 # Keep the global-route estimates of wires and endpoint slack
 # The layer RC correlation and the stage-margin check compare them with the
 # extracted final layout.

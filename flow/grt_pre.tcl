@@ -60,6 +60,41 @@ foreach pin $::scan_head_clock_pins {
 }
 puts "grt_pre: hold uncertainty $::scan_head_hold_uncertainty ps on [llength $::scan_head_clock_pins] scan chain heads: [join [lmap pin $::scan_head_clock_pins {get_full_name $pin}] {, }]"
 
+# Hold budget of the classes that lose hold after global route
+# Run r20 with the routed ECO of run e20 missed hold at FF on 19 endpoints,
+# and 410 more ended under 10 ps, after this stage had repaired every path to
+# 10 ps. Two classes lose most. Paths from the input ports lose up to 20 ps,
+# because their budgets count from the register nearest the mean clock
+# arrival, which sign-off chooses again on the routed tree (in_valid into
+# u_intake.link_data[95]: -7.9 ps; the writeback and message-return port
+# registers: 132 endpoints under 10 ps). The write buses' data registers and
+# the writeback and message-return buffer entries, which sit behind clock
+# gates, lose up to 14 ps (write_data[237]: -3.6 ps; 215 endpoints under
+# 10 ps). For this stage's repair only, the capture registers of the first
+# class get 20 ps more hold uncertainty and those of the second 10 ps more;
+# flow/grt_post.tcl takes it off again.
+set data_inputs [get_ports {in_valid in_data[*] op_credit wb_* mr_valid mr_thread[*] mr_reg[*] mr_tag[*] mr_dword_en[*] mr_data[*]}]
+set port_captures {}
+foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {[llength $clock_pin]} { lappend port_captures $clock_pin }
+}
+set bus_captures [get_pins {u_scheduler.u_wb_bus.write_data*/CLK u_scheduler.u_mr_bus.write_data*/CLK u_wb_buffer.g_entry*/CLK u_mr_buffer.g_entry*/CLK}]
+if {[llength $port_captures] < 500 || [llength $bus_captures] < 2000} {
+    error "grt_pre: found [llength $port_captures] input port and [llength $bus_captures] write bus and buffer registers"
+}
+set scan_heads [lmap pin $::scan_head_clock_pins { get_full_name $pin }]
+set ::hold_budget_pins {}
+foreach {pins uncertainty} [list $bus_captures 20 $port_captures 30] {
+    foreach pin $pins {
+        if {[get_full_name $pin] in $scan_heads} continue
+        set_clock_uncertainty -hold $uncertainty $pin
+        lappend ::hold_budget_pins $pin
+    }
+}
+puts "grt_pre: hold uncertainty 30 ps on [llength $port_captures] input port captures, 20 ps on [llength $bus_captures] write bus and buffer registers"
+
 # Set the layers and their capacity
 source [file join $::env(PROJECT_ROOT) flow fastroute.tcl]
 

@@ -21,6 +21,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # again. The router stops after 20 passes, so that a run that stalls still
 # writes its routed database, and the markers left are judged by sign-off
 # and listed, or taken up by the routed ECO. Run r18 was still falling at
-# its last passes (92, 49, 47 markers at passes 18 to 20), so the router has
-# four passes more; it stops sooner when no marker is left.
-export DETAILED_ROUTE_END_ITERATION = 24
+# its last passes (92, 49, 47 markers at passes 18 to 20), so the router got
+# four passes more. Run r20 still went from 44 to 23 markers at its last
+# three passes, which took 1 to 10 minutes each, so it has six more; it stops
+# sooner when no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 30
