@@ -172,11 +172,13 @@ check:
 	FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-# The check must fail on a pin order with two east pins swapped, and on a
-# placed database with an input that has no buffer
+# The check must fail on a pin order with two east pins swapped, on a placed
+# database with an input that has no buffer, and on one with a cell inside a
+# pin-edge blockage
 test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/unbuffered_input/run.sh $(MAKE) BUILD=$(BUILD)
+	CHECK_ODB=$(CHECK_ODB) tests/cases/cell_in_pin_keepout/run.sh $(MAKE) BUILD=$(BUILD)
 
 # Four-state simulation
 # No control output may be unknown after reset. The case removes a reset and

@@ -183,6 +183,50 @@ section keep-outs {
         if {[$blockage isSoft]} { incr soft }
     }
     report [expr {$soft >= 1}] "channel mouths" "$soft soft placement blockages"
+
+    # Check the pin edges in channel AB
+    # Each bank of threads 0 to 4 has its pins on the edge that faces the
+    # channel, and a hard blockage 2 um wide beyond the halo keeps cells off it.
+    set keepout 2.0
+    set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { lappend hard [$blockage getBBox] }
+    }
+    set edges 0
+    set kept 0
+    foreach macro $macros {
+        if {![regexp {g_thread\W*(\d+)\W} [$macro getName] -> thread] || $thread >= 5} continue
+        incr edges
+        set box [$macro getBBox]
+        if {[$macro getOrient] eq "MY"} {
+            set x1 [expr {[$box xMax] + $halo}]
+            set x2 [expr {$x1 + round($keepout * $dbu)}]
+        } else {
+            set x2 [expr {[$box xMin] - $halo}]
+            set x1 [expr {$x2 - round($keepout * $dbu)}]
+        }
+        foreach area $hard {
+            if {[$area xMin] <= $x1 && [$area xMax] >= $x2 && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+                incr kept
+                break
+            }
+        }
+    }
+    set inside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set cell [$inst getBBox]
+        foreach area $hard {
+            if {[$cell xMin] < [$area xMax] && [$area xMin] < [$cell xMax] && [$cell yMin] < [$area yMax] && [$area yMin] < [$cell yMax]} {
+                incr inside
+                if {$inside <= 5} { puts "check:      [$inst getName] inside the pin-edge blockage at [um [$area xMin]] [um [$area yMin]]" }
+                break
+            }
+        }
+    }
+    report [expr {$edges == 10 && $kept == 10 && $inside == 0}] "pin edges" \
+        "$kept of $edges pin edges in channel AB kept $keepout um clear, $inside cells inside"
 }
 
 # Pins
