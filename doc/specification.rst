@@ -649,6 +649,9 @@ core margin             2.16 east, west and
                         south, 4.32 north
 die                     198.72 x 298.08        59,235
 macro halo              2.0 on every side
+pin-edge keep-out       2.0 beyond the halo,
+                        on the ten pin edges
+                        in channel AB
 ======================  =====================  ==========
 
 The die is the block's outline in its LEF, so it is 3:2 as well. The margin
@@ -658,6 +661,13 @@ rows). The core's corner stays at (2.16, 2.16) um, on the 2.16 um grid from
 the die's origin where the routing tracks start. With 3.24 um at the south
 the macros' M4 pins lay half a track off their tracks, and detailed route
 found no way into the pins of column B (run r15b).
+Every pin of a bank lies on one edge, and in channel AB that edge faces the
+channel's merge logic, which was placed 2 to 8 um from it. Run r20 left 13 of
+its 23 router markers at the banks' pin access there, so a hard blockage 2 um
+wide beyond the halo keeps cells off each of those ten edges, and the rows
+under it are cut before the tap cells go in (``flow/tapcell.tcl``). Column
+C's pin edges face the east region, which is not crowded there, and have no
+keep-out.
 ``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
 ratio, and ``flow/outline.tcl`` derives the core and die from them. The placed
 utilisation of this outline is 54.3% (run r05).
@@ -991,11 +1001,16 @@ clock tree      one clock; the macros' clock pins taken off the tree before
 global route    the repaired clock tree; its repair keeps a 10% slew margin
                 and gives the scan chains' first flip-flops 70 ps of hold
                 uncertainty instead of 10 ps, because global route estimates
-                their long scan wires from the west edge high; it keeps the
+                their long scan wires from the west edge high; the capture
+                registers of the input ports get 30 ps and the write buses'
+                data registers and the buffer entries 20 ps, because those
+                classes lost up to 20 and 14 ps of hold from global route to
+                sign-off (run e20); it keeps the
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
-detailed route  a global route without overflow; at most 24 passes, then the
-                routed ECO on the extracted wires, which reads the
+detailed route  a global route without overflow; at most 30 passes, then the
+                routed ECO on the extracted wires, which swaps Vt flavours
+                for setup, hold and slew without moving a pin, and reads the
                 constraints again once the routed parasitics are in, so
                 that the port budgets count from the register that
                 sign-off chooses on the routed tree. The ECO with new cells

@@ -214,9 +214,71 @@ for {set round 1} {$round <= 5} {incr round} {
 puts [format "eco: %d cells slowed for hold, %d of %d standard cells now SLVT (%.1f%%)" \
     $slowed $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
+# Swap slew drivers to SLVT
+# The faster flavour drives harder, so a net a little over the slew limit can
+# be brought under it without a new cell. Run r20 ended with 88 pins over the
+# limit at SS, most of them within 15% of it. A driver with less than 20 ps of
+# hold slack, a flip-flop and a clock gate stay as they are, and the round is
+# taken back whole if it costs hold.
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+    }
+    if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "eco: [sta::max_slew_violation_count] slew violations, but none could be read from the report"
+    }
+    return [lsort -unique $pins]
+}
+set slew_before [slew_pins]
+set slew_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
+set picks [dict create]
+set skipped [dict create register 0 fastest 0 hold 0]
+foreach pin_name $slew_before {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set db_inst [sta::sta_to_db_inst [$driver instance]]
+        set name [[$db_inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $name]} { dict incr skipped register; continue }
+        if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} { dict incr skipped fastest; continue }
+        set master [[ord::get_db] findMaster $faster]
+        if {$master eq "NULL"} { dict incr skipped fastest; continue }
+        set hold_margin [get_property $driver slack_min]
+        if {$hold_margin eq "INF" || [sta::time_ui_sta $hold_margin] < 20e-12} { dict incr skipped hold; continue }
+        dict set picks [$db_inst getName] [list $db_inst $master]
+    }
+}
+set slew_swaps {}
+dict for {name pick} $picks {
+    if {$slvt + 1 > $slvt_cap * $cells} break
+    lassign $pick db_inst master
+    lappend slew_swaps [list $db_inst [$db_inst getMaster]]
+    $db_inst swapMaster $master
+    incr slvt
+}
+if {[hold_lost $slew_hold 0.05]} {
+    foreach swap $slew_swaps {
+        lassign $swap db_inst master
+        $db_inst swapMaster $master
+        incr slvt -1
+    }
+    puts [format "eco: slew swaps cost hold, %d swaps taken back" [llength $slew_swaps]]
+} else {
+    puts [format "eco: %d slew drivers swapped to SLVT, pins over the slew limit %d -> %d, %d of %d standard cells now SLVT (%.1f%%)" \
+        [llength $slew_swaps] [llength $slew_before] [llength [slew_pins]] $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+puts [format "eco: slew pins whose driver was left: %d on a flip-flop or clock gate, %d already SLVT, %d under 20 ps of hold slack" \
+    [dict get $skipped register] [dict get $skipped fastest] [dict get $skipped hold]]
+
 # Check that no hold was lost
-# Each round may lose up to 0.05 ps, so five may lose 0.25.
-if {[hold_lost $hold_before 0.25]} {
+# Each round may lose up to 0.05 ps, so six may lose 0.3.
+if {[hold_lost $hold_before 0.3]} {
     error "eco: the swaps made hold worse at a corner"
 }
 report_slacks after
