@@ -246,15 +246,18 @@ added here.
        pins at SS with 233 router markers, run r20 20 hold endpoints
        (-12.6 ps at FF) and 88 slew pins at SS with 23 markers; run e20's
        ECO, reading the constraints on the routed tree, 19 endpoints
-       (-7.9 ps at FF) (open)
+       (-7.9 ps at FF); run e21's ECO, swapping slew drivers to SLVT,
+       49 slew pins at SS (open)
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.
      - high
      - Columns A and B stacked around one 42.5 um crossing gap; the gather
-       logic in channel AB found as the main load.
+       logic in channel AB found as the main load; a 2 um keep-out beside
+       the ten bank pin edges in channel AB, held by the floorplan check.
      - run r20: 23 markers after 24 passes in 2 h 20 min, all at the
-       banks' pin access in channel AB (open)
+       banks' pin access in channel AB; floorplan check (pin edges) and its
+       case cell_in_pin_keepout; run r21 with the keep-out, in detailed route at this commit (open)
    * - V5
      - IR drop 3.76% on VDD north of column C's gap.
      - high

@@ -119,6 +119,17 @@ p24    f88796e  global route     -56.3     -          met     0         -      7
                 probe, keep-out                                                  routed      routed
                 with run r20's                                                   globally    globally
                 settings
+e21    991d64c  routed ECO with  +9.3      0          -7.9    0         23     70,776      9,923
+                slew swaps on                         ps                         routed      routed
+                run r20                               at FF
+r21    899fd13  detailed route   -19.0     -          met     0         -      73,819      10,157
+                running at       (global                                       routed      routed
+                landing;         route)                                        globally    globally
+                keep-out, hold
+                budgets by
+                class, clock
+                tree of probe
+                p24
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -167,6 +178,9 @@ Records:
   24 router passes, with the probes of the routed ECO with new cells on run
   r19 (p23) and of the keep-out with run r20's settings (p24)
   (``r20_slew_margin.rst``)
+- r21: the keep-out beside the pin edges, hold budgets by class at global
+  route and 30 router passes, with run e21, the slew swaps of the routed
+  ECO on run r20 (``r21_pin_keepout.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -187,6 +201,9 @@ r20    2,823        355           slew margin 10% at global route (clock
                                   tree of probe p22)
 p24    2,862        560           keep-out beside the pin edges with
                                   run r20's settings
+r21    2,862        3,748         keep-out, and hold budgets of 20 and
+                                  30 ps on 4,175 registers at global
+                                  route (clock tree of probe p24)
 p20    2,784        930           setup guard in the balancing
 =====  ===========  ============  =====================================
 

@@ -12,7 +12,7 @@ carronade_ta,exceptions,6
 carronade_ta,hold_slack_ns,-0.007915
 carronade_ta,max_delays_ns,0.625
 carronade_ta,period_ns,1.25
-carronade_ta,power_mw,100.592
+carronade_ta,power_mw,100.593
 carronade_ta,setup_slack_ns,0.009259
 carronade_ta,synth_cells,57282
 carronade_ta,timed_endpoints,38270
