@@ -227,7 +227,8 @@ added here.
        trees rebuilt by distance, early leaves balanced, skew bound of
        100 ps derived from the hold budget.
      - run r18 (3,314 hold buffers); clock report of run r20, 98.1 ps at
-       SS and 85.3 ps at FF (passes)
+       SS and 85.3 ps at FF (passes); run r21 on probe p24's tree, 136.2
+       ps at SS (fails, one slow balancing step, open)
    * - V3
      - The routed ECO could not add a cell, so 105 hold misses at FF and 441
        slew misses stayed.
@@ -247,7 +248,9 @@ added here.
        (-12.6 ps at FF) and 88 slew pins at SS with 23 markers; run e20's
        ECO, reading the constraints on the routed tree, 19 endpoints
        (-7.9 ps at FF); run e21's ECO, swapping slew drivers to SLVT,
-       49 slew pins at SS (open)
+       49 slew pins at SS; run r21 with hold budgets by class at global
+       route, 6 hold endpoints (-1.4 ps at FF) and 29 slew pins at SS
+       (open)
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.
@@ -257,7 +260,8 @@ added here.
        the ten bank pin edges in channel AB, held by the floorplan check.
      - run r20: 23 markers after 24 passes in 2 h 20 min, all at the
        banks' pin access in channel AB; floorplan check (pin edges) and its
-       case cell_in_pin_keepout; run r21 with the keep-out, in detailed route at this commit (open)
+       case cell_in_pin_keepout; run r21 with the keep-out: 3 markers after
+       30 passes in 2 h 16 min, all on column B's west pin edge (open)
    * - V5
      - IR drop 3.76% on VDD north of column C's gap.
      - high

@@ -122,14 +122,14 @@ p24    f88796e  global route     -56.3     -          met     0         -      7
 e21    991d64c  routed ECO with  +9.3      0          -7.9    0         23     70,776      9,923
                 slew swaps on                         ps                         routed      routed
                 run r20                               at FF
-r21    899fd13  detailed route   -19.0     -          met     0         -      73,819      10,157
-                running at       (global                                       routed      routed
-                landing;         route)                                        globally    globally
-                keep-out, hold
-                budgets by
-                class, clock
-                tree of probe
-                p24
+r21    899fd13  sign-off, clone  +15.6     0          -1.4    0         3      73,819      10,157
+       991d64c  from probe                            ps                         routed      routed
+                p24's clock                           at FF
+                tree, keep-out,
+                hold budgets by
+                class, 30
+                passes and
+                routed ECO
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:

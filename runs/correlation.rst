@@ -6,8 +6,8 @@ global-route estimates can be trusted at sign-off: the layer RC error of
 each net, and the setup slack that each endpoint loses from global route to
 sign-off. Both come from the snapshot that ``scripts/grt_snapshot.tcl``
 writes after global route, compared with the final database and its
-extraction at the slow corner. This record holds them for run r20, the
-best routed run (record r20), against the runs that moved them.
+extraction at the slow corner. This record holds them for run r21, the
+best routed run (record r21), against the runs that moved them.
 
 Layer RC
 --------
@@ -16,26 +16,26 @@ Layer RC
 net of more than 20 um, the global-route estimate of its capacitance and of
 its wire delay to the slowest sink with the extraction. The error is
 (estimate - extraction) / extraction. The target is a median within 5% and
-90% of nets within 15%. Tool lines of run r20 (``runs/rc_correlation.txt``)::
+90% of nets within 15%. Tool lines of run r21 (``runs/rc_correlation.txt``)::
 
-    21877 nets compared, 0 missing (0.00%, limit 1.0%): 0 not in the final design, 0 without extracted wire
-    capacitance              median   6.41%  90th  22.37%  bias  +0.31%  (limits 5% and 15%) FAIL
-    wire delay               median  14.26%  90th  36.37%  bias  -6.45%  (limits 5% and 15%) FAIL
-    wire capacitance alone   median   8.31%  90th  33.08%  bias  +0.47%  (limits 5% and 15%) not graded
+    21368 nets compared, 0 missing (0.00%, limit 1.0%): 0 not in the final design, 0 without extracted wire
+    capacitance              median   6.42%  90th  22.61%  bias  +0.46%  (limits 5% and 15%) FAIL
+    wire delay               median  14.26%  90th  36.46%  bias  -6.20%  (limits 5% and 15%) FAIL
+    wire capacitance alone   median   8.42%  90th  32.89%  bias  +0.63%  (limits 5% and 15%) not graded
 
-=========================  ================  ================  ================  ================
-Figure                     run r13           run r18           run r19           run r20
-=========================  ================  ================  ================  ================
-layer RC on M2 to M7       R x1.10, C x1.24  R x1.10, C x1.24  R x1.10, C x1.24  R x1.10, C x1.24
-nets compared              22,481            21,490            22,195            21,877
-capacitance, median        6.44%             6.65%             6.70%             6.41%
-capacitance, 90th          21.96%            22.76%            23.19%            22.37%
-wire delay, median         14.39%            14.39%            14.69%            14.26%
-wire delay, 90th           36.06%            37.40%            37.50%            36.37%
-=========================  ================  ================  ================  ================
+=========================  ================  ================  ================  ================  ================
+Figure                     run r13           run r18           run r19           run r20           run r21
+=========================  ================  ================  ================  ================  ================
+layer RC on M2 to M7       R x1.10, C x1.24  R x1.10, C x1.24  R x1.10, C x1.24  R x1.10, C x1.24  R x1.10, C x1.24
+nets compared              22,481            21,490            22,195            21,877            21,368
+capacitance, median        6.44%             6.65%             6.70%             6.41%             6.42%
+capacitance, 90th          21.96%            22.76%            23.19%            22.37%            22.61%
+wire delay, median         14.39%            14.39%            14.69%            14.26%            14.26%
+wire delay, 90th           36.06%            37.40%            37.50%            36.37%            36.46%
+=========================  ================  ================  ================  ================  ================
 
 The layer RC has not changed since run r13, and the figures moved little
-with the floorplan and the repair margins.
+with the floorplan, the repair margins and run r21's keep-out.
 
 The break-down by layer, length, fanout, net kind and the share of each
 net's wire with metal beside it is in ``runs/rc_breakdown.txt``, for run
@@ -63,32 +63,32 @@ setup slack at global route and at sign-off and requires that at least 99%
 of the endpoints lose no more than the global-route margin of 25 ps (2% of
 the period, from ``flow/tech_setup.py``). The clock tree stage's margin of
 62 ps (5% of the period) covers the loss from the tree to global route and
-is not measured here. Tool lines of run r20 (``runs/stage_margin.txt``)::
+is not measured here. Tool lines of run r21 (``runs/stage_margin.txt``)::
 
-    19135 endpoints in common, 0 of the snapshot missing at sign-off (0.00%, limit 1.0%), 7576 new at sign-off
-    slack change in ps: min -64.0, p1 -11.8, p5 0.5, p10 2.2, p50 17.4, p90 52.9, p95 64.6, p99 96.9, max 141.9
-    60 endpoints lose more than 25 ps, 99.69% stay inside the margin (at least 99% must)
-      60 endpoints outside the margin, mean terms: launch clock +42.3, data path -48.3, capture clock -26.6, setup check -0.9
+    19144 endpoints in common, 0 of the snapshot missing at sign-off (0.00%, limit 1.0%), 7585 new at sign-off
+    slack change in ps: min -61.7, p1 -15.2, p5 -6.0, p10 1.0, p50 14.8, p90 48.5, p95 56.8, p99 79.9, max 124.1
+    45 endpoints lose more than 25 ps, 99.76% stay inside the margin (at least 99% must)
+      45 endpoints outside the margin, mean terms: launch clock +20.4, data path -28.8, capture clock -19.9, setup check -1.7
 
-=========================  ================  ================  ================
-Figure                     run r13           run r18           run r20
-=========================  ================  ================  ================
-endpoints inside 25 ps     98.26%            99.78%            99.69%
-endpoints outside          333               43                60
-slack change, min          -74.3 ps          -51.4 ps          -64.0 ps
-slack change, 1st pct      -29.0 ps          -16.2 ps          -11.8 ps
-slack change, median       +8.7 ps           +17.0 ps          +17.4 ps
-slack change, 99th pct     +100.7 ps         +105.8 ps         +96.9 ps
-worst endpoints            gather window     write data of     write data of
-                           register          thread 4's banks  the banks of
+=========================  ================  ================  ================  ================
+Figure                     run r13           run r18           run r20           run r21
+=========================  ================  ================  ================  ================
+endpoints inside 25 ps     98.26%            99.78%            99.69%            99.76%
+endpoints outside          333               43                60                45
+slack change, min          -74.3 ps          -51.4 ps          -64.0 ps          -61.7 ps
+slack change, 1st pct      -29.0 ps          -16.2 ps          -11.8 ps          -15.2 ps
+slack change, median       +8.7 ps           +17.0 ps          +17.4 ps          +14.8 ps
+slack change, 99th pct     +100.7 ps         +105.8 ps         +96.9 ps          +79.9 ps
+worst endpoints            gather window     write data of     write data of     gather window
+                           register          thread 4's banks  the banks of      register
                                                                threads 0 and
                                                                5, gather
                                                                window register
-mean terms outside,        +9.2 / -37.1 /    +32.2 / -33.0 /   +42.3 / -48.3 /
-launch / data / capture    -4.8              -29.1             -26.6
-cells changed after        254 swaps         4 swaps           43 swaps
+mean terms outside,        +9.2 / -37.1 /    +32.2 / -33.0 /   +42.3 / -48.3 /   +20.4 / -28.8 /
+launch / data / capture    -4.8              -29.1             -26.6             -19.9
+cells changed after        254 swaps         4 swaps           43 swaps          49 swaps
 global route
-=========================  ================  ================  ================
+=========================  ================  ================  ================  ================
 
 In run r13 the losers were the gather window register's inputs, which lost
 wire delay on long nets in channel AB. In run r18 they are the write-data
@@ -103,3 +103,10 @@ earlier at sign-off than at global route, while the data path lost 48 ps
 and the capture clock came 27 ps earlier too (means over the 60), so that
 the sum lost up to 64 ps. The worst of them
 keeps 272.9 ps of slack at sign-off.
+
+In run r21 the losers are the gather window register's inputs again
+(``window[420]``, ``window[322]`` and others): their launch clock came
+about 20 ps earlier at sign-off than at global route, while the data path
+lost 29 ps and the capture clock came 20 ps earlier too (means over the
+45). Of the 15 that the report lists, the worst keeps 354.6 ps of slack
+at sign-off.

@@ -121,7 +121,154 @@ the 19 misses), a budget on those scan paths only.
 Detailed route
 --------------
 
-Detailed route started on eight threads with 49,007 markers after pass 0
-(run r20: 49,493) and 20,363 after pass 1 (20,046), but its first two
-passes took 25.4 and 30.3 minutes against 22.8 and 17.8 in run r20, at
-35.8 GB. It was still running at this commit.
+Detailed route took 2 h 16 min on eight threads, with 38.0 GB at the peak,
+and ended at its limit of 30 passes with 3 markers (run r20: 23 after 24 passes
+in 2 h 20 min). Its first two passes were slower than run r20's (25.4 and
+30.3 minutes against 22.8 and 17.8), with 3,393 more hold buffers to
+route, but from pass 3 on it stayed well below run r20 and reached 3
+markers at pass 16; the 11 passes that the router ran after it did not
+move them::
+
+    pass          0       1       2      3      4     5    6    7    8    9   10   11   12   13   14   15   16  later
+    run r20   49,493  20,046  21,175  3,850  1,603   882  777  634  495  399  219  168  147  135  116  115  113  149 to 23
+    run r21   49,007  20,363  19,143  2,795  1,313   754  457  290  254  156   77   24   22   22    5    5    3  3
+    minutes     25.4    30.3    21.6   11.6    4.4   2.7  2.1  1.7  2.5  2.8  2.4  3.8  2.7  1.4  6.7  0.5  3.5  0.1 to 1.2
+
+All three lie on the west pin edge of column B, on the odd banks of
+threads 1 and 2::
+
+    Metal Spacing, M2: u_regfile.g_thread[2].u_bank_odd.u_sram.u_macro and rdata[94] at (91.355, 155.826)
+    Metal Spacing, M2: u_regfile.g_thread[1].u_bank_odd.u_sram.u_macro and rdata[0] at (91.355, 202.176)
+    Short, M4: g_thread[1].u_bank_odd.rdata[67] and g_thread[5].u_bank_odd.rdata[95] at (91.205, 197.664)
+
+Two are wires that end 13 nm from the macro's edge beside a pin on M2,
+as 9 of run r20's did, and one is a short between two read-data nets on
+M4 at the edge. The keep-out took the markers between nets in the band
+from 10 to 1 and those at the macros' pin access from 13 to 2.
+
+Routed ECO
+----------
+
+The ECO of commit 991d64c found setup 10.1 ps short at SS and hold 1.5 ps
+short at FF, and 95 pins over the slew limit::
+
+    eco: before, slow setup slack -10.1 ps, total -0.015 ns
+    eco: before, slow hold slack 15.2 ps, total 0.000 ns
+    eco: before, fast hold slack -1.5 ps, total -0.006 ns
+    eco: round 1, 2 paths, 7 cells swapped to SLVT, setup slack 15.6 ps
+    eco: hold round 1, 1 cells slowed, hold slack 15.2 ps slow, -1.4 ps fast
+    eco: 41 slew drivers swapped to SLVT, pins over the slew limit 95 -> 31, 8513 of 73807 standard cells now SLVT (11.5%)
+    eco: slew pins whose driver was left: 2 on a flip-flop or clock gate, 0 already SLVT, 0 under 20 ps of hold slack
+    eco: after, slow setup slack 15.6 ps, total 0.000 ns
+    eco: after, fast hold slack -1.4 ps, total -0.005 ns
+
+Hold at FF went from -11.4 ps on run r20's routed database (before its
+ECO) to -1.5 ps here, and at SS from +2.6 to +15.2 ps.
+
+Sign-off
+--------
+
+The sign-off command ended SIGNOFF OPEN with 23 checks passed, the same
+four classes open as in run e21, each smaller::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 29 pins over; worst place37051/A 0.4291 ns (at most 0.32), place37050/A 0.4288 ns (at most 0.32)
+            fail slew/func/TT: 17 pins over; worst place37051/A 0.4102 ns (at most 0.32), ...
+            fail slew/func/FF: 21 pins over; worst place37051/A 0.4017 ns (at most 0.32), ...
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.001361 ns (at least 0), u_mr_port.push_data[76]$_DFF_P_/QN to u_mr_buffer.g_entry[0].data[76]$_DFF_P_/D; 6 of 18834 endpoints miss, by 0.004877 ns in all
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: u_regfile.g_thread[1].u_bank_odd.rdata[67] to u_regfile.g_thread[5].u_bank_odd.rdata[95]
+    OPEN  routing      4 of 7 items passed
+            fail rules/Metal_Spacing/M2: 2 ...
+            fail rules/Short/M4: 1 ...
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+    SIGNOFF OPEN carronade_ta (not signed off): 23 passed; open: routing, lvs, slack, electrical
+
+The one LVS short is the router's M4 short. Hold misses at FF by 1.4 ps on
+six endpoints, the message-return port registers into entry 0 of the
+message-return buffer, a class that the budget covered. Setup is met by
+15.6 ps at func/SS.
+
+Own checks: the four-state simulation, the floorplan and scan check on the
+final database (with the new pin-edge item), the scan shift simulation
+and the stage margin pass, each with its failing case. The clock report
+fails again, and the RC correlation fails as before::
+
+    flip-flops   7554 pins  insertion min   464.5  mean   503.6  max   600.7 ps  skew  136.2 ps  bound 100 ps  FAIL
+      earliest u_wb_port.push_data[60]$_DFF_P_/CLK, latest u_intake.queue_inst[20]$_DFF_P_/CLK
+    flip-flops   7554 pins  insertion min   275.2  mean   305.5  max   376.4 ps  skew  101.2 ps  bound 100 ps  FAIL
+    capacitance              median   6.42%  90th  22.61%  bias  +0.46%  (limits 5% and 15%) FAIL
+    wire delay               median  14.26%  90th  36.46%  bias  -6.20%  (limits 5% and 15%) FAIL
+    45 endpoints lose more than 25 ps, 99.76% stay inside the margin (at least 99% must)
+
+The latest flip-flop sits under the intake queue's gate of entry 0, where
+one balancing buffer, ``clkbuf_balance_1_229``, arrives 127.7 ps after the
+gated tree's buffer before it, against 23 to 51 ps for each of the other
+buffers on that path. Probe p24's clock
+tree, which run r21 uses, ended its balancing at 506.9 to 572.0 ps in the
+placement estimate, close to probe p22's 497.9 to 574.8 ps. Why that one
+step is so slow after routing was not traced. The clock_skew row is back
+on the pending list.
+
+.. image:: images/r21_final.png
+   :width: 300
+   :alt: final layout of run r21, with the keep-outs beside the pin edges of columns A and B
+
+=============================  ==========================  ==========================  ==========================
+Figure                         run r20                     run e21                     run r21
+=============================  ==========================  ==========================  ==========================
+setup, func/SS                 +9.3 ps                     +9.3 ps                     +15.6 ps
+hold, SS / TT / FF             +6.0 / -4.8 / -12.6 ps      +6.0 / +0.9 / -7.9 ps       +15.2 / +8.9 / -1.4 ps
+hold endpoints missing, FF     20                          19                          6
+slew over the limit, SS/TT/FF  88 / 34 / 25 pins           49 / 30 / 24 pins           29 / 17 / 21 pins
+worst slew, SS                 571 ps                      571 ps                      429 ps
+router markers                 23 after 24 passes          23 (run r20's route)        3 after 30 passes
+detailed route                 2 h 20 min, 37.0 GB         -                           2 h 16 min, 38.0 GB
+DRC markers                    0 (120 of 600 windows)      0 (120 of 600 windows)      0 (120 of 600 windows)
+LVS shorts                     9                           9                           1
+flip-flop skew, SS / FF        98.1 / 85.3 ps              -                           136.2 / 101.2 ps
+(clock report)
+port registers from the mean   29.6 ps                     -                           42.1 ps
+hold buffers, global route     355                         355                         3,748
+IR drop                        0.85%                       -                           1.01% VSS, 0.76% VDD
+power at TT, bench workload    100.6 mW                    100.6 mW                    100.8 mW
+cells, cell area               70,776, 9,923 um2           70,776, 9,923 um2           73,819, 10,157 um2
+wire after route               1.62 m                      1.62 m                      1.65 m
+layer RC, capacitance          6.41% / 22.37%              -                           6.42% / 22.61%
+layer RC, wire delay           14.26% / 36.37%             -                           14.26% / 36.46%
+stage margin                   99.69%                      -                           99.76%
+=============================  ==========================  ==========================  ==========================
+
+A dash means that the run did not measure the figure. Power, IR drop and
+the timing of paths through the macros rest on the macros' typical-only
+view and their assumed 3 mW, so they are estimates.
+
+Release run on run e21
+----------------------
+
+``signoff run signoff/carronade_ta.toml --release`` ran on run e21's
+database (run r20's route with the slew swaps) in run e21's clone, on two
+threads beside run r21's detailed route. A release allows nothing open, so
+the four open classes fail::
+
+    FAIL  lvs          6 of 7 items passed
+    FAIL  routing      4 of 6 items passed
+    FAIL  electrical   7 of 13 items passed
+    FAIL  slack        34 of 36 items passed
+    SIGNOFF FAIL carronade_ta (not signed off): 24 passed; failed: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It has not been run on run r21's database.
+
+What is next
+------------
+
+The keep-out is kept. The hold budgets should go on the data pins alone:
+for the input ports, a smaller minimum input delay during global route's
+repair, and for the buffer entries, a budget on their scan paths between
+gated branches only; that would keep most of run r21's hold result for a
+fraction of its 3,748 buffers. The remaining three markers and the short
+sit on column B's west pin edge, where M2 wires stop 13 nm from the macro
+beside a pin. The clock report's one slow balancing buffer needs a trace
+on the routed database.
