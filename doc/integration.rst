@@ -9,9 +9,10 @@ given in the Carronade-TA interface, and the internal plan in the
 Carronade-TA specification.
 
 The figures below come from run r18, the run of release 1.0, unless a line
-says otherwise; the clock section gives run r20's, the best routed run since
-(record r20), which kept run r18's floorplan, pins and grid. The design is
-not yet signed off.
+says otherwise; the clock section gives run r21's, the best routed run since
+(record r21), which kept run r18's outline, pins and grid and added
+keep-outs beside the macros' pin edges inside the block. The design is not
+yet signed off.
 
 Views
 -----
@@ -1016,15 +1017,15 @@ functional mode and ``scan_clk`` at 10 ns in the shift mode, through one
 clock tree. The block has no generated or asynchronous clock.
 
 =============================================  ======  ======  ======
-Figure (ps, run r20)                           SS      TT      FF
+Figure (ps, run r21)                           SS      TT      FF
 =============================================  ======  ======  ======
-flip-flop insertion delay, least               418.0   -       234.3
-flip-flop insertion delay, mean                460.7   -       262.5
-flip-flop insertion delay, greatest            516.1   -       319.6
-mean clock arrival at the port registers       453.8   328.8   259.1
-largest port register offset from that mean    29.6    28.4    27.9
-clock tree path of the Liberty view, min       327.0   250.0   201.7
-clock tree path of the Liberty view, max       468.3   370.1   313.5
+flip-flop insertion delay, least               464.5   -       275.2
+flip-flop insertion delay, mean                503.6   -       305.5
+flip-flop insertion delay, greatest            600.7   -       376.4
+mean clock arrival at the port registers       496.3   371.6   301.6
+largest port register offset from that mean    42.1    29.6    26.4
+clock tree path of the Liberty view, min       396.6   299.1   243.8
+clock tree path of the Liberty view, max       608.2   472.1   392.7
 =============================================  ======  ======  ======
 
 The clock report measures the flip-flops' insertion delay at SS and FF only.
@@ -1032,13 +1033,15 @@ The Liberty rows give the least of the rising and falling values of the
 minimum path and the greatest of the maximum path.
 
 Quote the block to your clock tree with the mean clock arrival at its port
-registers as the latency of ``clk``: 453.8 ps at SS, 328.8 ps at TT and
-259.1 ps at FF (run r20; run r18: 467.3, 336.9 and 264.7 ps). The port budgets below count from that arrival, so a tree that
+registers as the latency of ``clk``: 496.3 ps at SS, 371.6 ps at TT and
+301.6 ps at FF (run r21; run r20: 453.8, 328.8 and 259.1 ps). The port
+budgets below count from that arrival, so a tree that
 balances ``clk`` with this latency sees the budgets as they are specified.
-Each port register may be clocked up to 62.5 ps from the mean, and in run r20
-every one of the 1,041 port registers was within 29.6 ps of it. The
-flip-flop skew of 98.1 ps at SS and 85.3 ps at FF is internal to the block
-and within its own bound of 100 ps (run r18: 108.2 ps at SS).
+Each port register may be clocked up to 62.5 ps from the mean, and in run r21
+every one of the 1,042 port registers was within 42.1 ps of it. The
+flip-flop skew of 136.2 ps at SS and 101.2 ps at FF is internal to the
+block; it exceeds the block's own bound of 100 ps, which run r20 met (98.1
+ps at SS), and is the block's to repair.
 
 Reset
 -----
@@ -1084,9 +1087,9 @@ heavier, time the ports with the Liberty views, which carry neither.
 In run r18 setup was met on every path at SS, TT and FF, the ports' paths
 included. Hold inside the block missed on the path from ``scan_in[5]`` to a
 scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
-endpoints at FF. In run e20 (run r20's routed database) hold is met at SS
-and TT and misses at FF on 19 endpoints by up to 7.9 ps, the worst on the
-path from the input ``in_valid`` into the intake's link register. Every input, scan inputs
+endpoints at FF. In run r21 hold is met at SS and TT and misses at FF on
+6 endpoints by up to 1.4 ps, all on paths from the message-return port
+registers into the first entry of the message-return buffer. Every input, scan inputs
 included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
 they do not change what you must meet.

@@ -209,8 +209,12 @@ gated tree's buffer before it, against 23 to 51 ps for each of the other
 buffers on that path. Probe p24's clock
 tree, which run r21 uses, ended its balancing at 506.9 to 572.0 ps in the
 placement estimate, close to probe p22's 497.9 to 574.8 ps. Why that one
-step is so slow after routing was not traced. The clock_skew row is back
-on the pending list.
+step is so slow after routing was traced as far as its input net:
+``clknet_gated_9_1_4`` runs from one BUFx12f at (66.1, 239.8) um to three
+balancing buffers at y 153.5, 278.5 and 287.1 um, all at x 66 um in
+channel AB just east of column A's keep-out, 86 um south and 47 um north
+of its driver. The layers that the routed net took were not inspected.
+The clock_skew row is back on the pending list.
 
 .. image:: images/r21_final.png
    :width: 300
