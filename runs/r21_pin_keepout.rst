@@ -249,6 +249,25 @@ A dash means that the run did not measure the figure. Power, IR drop and
 the timing of paths through the macros rest on the macros' typical-only
 view and their assumed 3 mW, so they are estimates.
 
+Hand-off
+--------
+
+``make signoff`` went on to ``make handoff``, ``make handoff-check`` and
+its failing case on run r21's final database. The views read back with
+every pin and direction matching the RTL's 982 port bits, and the case
+with flipped pins failed on the LEF and the fast Liberty as it must::
+
+    handoff_check: ok   LEF size                     198.720 x 298.080 um against the die 198.720 x 298.080 um
+    handoff_check: ok   Liberty corners              slow 0.63 V 579.11975 ps, typical 0.70 V 444.21869 ps, fast 0.77 V 367.29318 ps
+    handoff_check: ok   SPEF annotation              171 drivers without parasitics, 0 of them with loads, 0 partly annotated
+    handoff_check: ok   GDS pin labels               984 labels against 984 ports and supplies, 0 missing, 0 extra
+    handoff_check: PASSED
+    handoff_flipped_pins: PASS, the check failed on the LEF and the fast Liberty as it must
+    signoff: sign-off command exit 0, own checks exit 2
+
+The own checks' exit 2 comes from the clock report and the RC correlation,
+so ``make signoff`` ended with an error, as it must while they fail.
+
 Release run on run e21
 ----------------------
 
