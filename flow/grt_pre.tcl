@@ -62,7 +62,7 @@ puts "grt_pre: hold uncertainty $::scan_head_hold_uncertainty ps on [llength $::
 
 # Hold budget of the classes that lose hold after global route
 # Run r20 with the routed ECO of run e20 missed hold at FF on 19 endpoints,
-# and 410 more ended under 10 ps, after this stage had repaired every path to
+# and 443 more ended under 10 ps, after this stage had repaired every path to
 # 10 ps. Two classes lose most. Paths from the input ports lose up to 20 ps,
 # because their budgets count from the register nearest the mean clock
 # arrival, which sign-off chooses again on the routed tree (in_valid into
@@ -72,7 +72,9 @@ puts "grt_pre: hold uncertainty $::scan_head_hold_uncertainty ps on [llength $::
 # gates, lose up to 14 ps (write_data[237]: -3.6 ps; 215 endpoints under
 # 10 ps). For this stage's repair only, the capture registers of the first
 # class get 20 ps more hold uncertainty and those of the second 10 ps more;
-# flow/grt_post.tcl takes it off again.
+# flow/grt_post.tcl takes it off again. The uncertainty covers every path
+# into these registers, their scan paths too, so run r21 put in 3,748 hold
+# buffers here instead of 355 to meet it.
 set data_inputs [get_ports {in_valid in_data[*] op_credit wb_* mr_valid mr_thread[*] mr_reg[*] mr_tag[*] mr_dword_en[*] mr_data[*]}]
 set port_captures {}
 foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {

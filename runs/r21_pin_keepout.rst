@@ -33,7 +33,7 @@ lands inside. The floorplan check holds the ten keep-outs, and its case
 ``cell_in_pin_keepout`` fails it as it must.
 
 Hold budgets by class at global route (commit 899fd13). Run e20 missed hold
-at FF on 19 endpoints, and 410 more ended under 10 ps, after global route
+at FF on 19 endpoints, and 443 more ended under 10 ps, after global route
 had repaired every path to 10 ps. The input ports' capture registers lose
 up to 20 ps, because the port budgets count from the register nearest the
 mean clock arrival, which sign-off chooses again on the routed tree; the
