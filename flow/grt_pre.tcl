@@ -67,35 +67,31 @@ puts "grt_pre: hold uncertainty $::scan_head_hold_uncertainty ps on [llength $::
 # because their budgets count from the register nearest the mean clock
 # arrival, which sign-off chooses again on the routed tree (in_valid into
 # u_intake.link_data[95]: -7.9 ps; the writeback and message-return port
-# registers: 132 endpoints under 10 ps). The write buses' data registers and
-# the writeback and message-return buffer entries, which sit behind clock
-# gates, lose up to 14 ps (write_data[237]: -3.6 ps; 215 endpoints under
-# 10 ps). For this stage's repair only, the capture registers of the first
-# class get 20 ps more hold uncertainty and those of the second 10 ps more;
-# flow/grt_post.tcl takes it off again. The uncertainty covers every path
-# into these registers, their scan paths too, so run r21 put in 3,748 hold
-# buffers here instead of 355 to meet it.
+# registers: 132 endpoints under 10 ps). The data inputs of the write buses'
+# registers and of the writeback and message-return buffer entries, which sit
+# behind clock gates, lose up to 14 ps (write_data[237]: -3.6 ps; 215
+# endpoints under 10 ps). For this stage's repair only, paths from the data
+# inputs need 20 ps more hold slack and paths into the data pins of the
+# second class 10 ps more, set as minimum delays, which add to the hold
+# requirement and keep the clocks' latency, uncertainty and pessimism
+# removal; flow/grt_post.tcl takes them off again.
+#
+# Run r21 set the budget as clock uncertainty on these registers' clock
+# pins, which also covers their scan inputs: 3,748 hold buffers at this
+# stage instead of 355. On run r21's clock tree (placement estimate, FF),
+# 2,534 scan inputs of the second class lie under 25 ps of hold slack
+# against 793 data inputs, and 304 scan inputs of the input ports' capture
+# registers against 274 data inputs; the scan paths do not lose after route
+# as the data paths do, so the budget leaves them.
 set data_inputs [get_ports {in_valid in_data[*] op_credit wb_* mr_valid mr_thread[*] mr_reg[*] mr_tag[*] mr_dword_en[*] mr_data[*]}]
-set port_captures {}
-foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-    if {[llength $clock_pin]} { lappend port_captures $clock_pin }
+set ::hold_budget_inputs $data_inputs
+set ::hold_budget_data_pins [get_pins {u_scheduler.u_wb_bus.write_data*/D u_scheduler.u_mr_bus.write_data*/D u_wb_buffer.g_entry*/D u_mr_buffer.g_entry*/D}]
+if {[llength $data_inputs] < 500 || [llength $::hold_budget_data_pins] < 2000} {
+    error "grt_pre: found [llength $data_inputs] data input ports and [llength $::hold_budget_data_pins] write bus and buffer data pins"
 }
-set bus_captures [get_pins {u_scheduler.u_wb_bus.write_data*/CLK u_scheduler.u_mr_bus.write_data*/CLK u_wb_buffer.g_entry*/CLK u_mr_buffer.g_entry*/CLK}]
-if {[llength $port_captures] < 500 || [llength $bus_captures] < 2000} {
-    error "grt_pre: found [llength $port_captures] input port and [llength $bus_captures] write bus and buffer registers"
-}
-set scan_heads [lmap pin $::scan_head_clock_pins { get_full_name $pin }]
-set ::hold_budget_pins {}
-foreach {pins uncertainty} [list $bus_captures 20 $port_captures 30] {
-    foreach pin $pins {
-        if {[get_full_name $pin] in $scan_heads} continue
-        set_clock_uncertainty -hold $uncertainty $pin
-        lappend ::hold_budget_pins $pin
-    }
-}
-puts "grt_pre: hold uncertainty 30 ps on [llength $port_captures] input port captures, 20 ps on [llength $bus_captures] write bus and buffer registers"
+set_min_delay 20 -from $::hold_budget_inputs
+set_min_delay 10 -to $::hold_budget_data_pins
+puts "grt_pre: hold budget 20 ps on paths from [llength $data_inputs] data input ports, 10 ps on paths into [llength $::hold_budget_data_pins] write bus and buffer data pins"
 
 # Set the layers and their capacity
 source [file join $::env(PROJECT_ROOT) flow fastroute.tcl]
