@@ -1001,16 +1001,19 @@ clock tree      one clock; the macros' clock pins taken off the tree before
 global route    the repaired clock tree; its repair keeps a 10% slew margin
                 and gives the scan chains' first flip-flops 70 ps of hold
                 uncertainty instead of 10 ps, because global route estimates
-                their long scan wires from the west edge high; the capture
-                registers of the input ports get 30 ps and the write buses'
-                data registers and the buffer entries 20 ps, because those
-                classes lost up to 20 and 14 ps of hold from global route to
-                sign-off (run e20); it keeps the
+                their long scan wires from the west edge high; paths from
+                the data input ports need 20 ps more hold slack and paths
+                into the data pins of the write buses' registers and the
+                buffer entries 10 ps more, set as minimum delays for this
+                stage's repair only, because those classes lost up to 20 and
+                14 ps of hold from global route to sign-off (run e20) and
+                their scan paths did not; it keeps the
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
 detailed route  a global route without overflow; at most 30 passes, then the
                 routed ECO on the extracted wires, which swaps Vt flavours
-                for setup, hold and slew without moving a pin, and reads the
+                for setup, hold (the launching flip-flop too) and slew
+                without moving a pin, and reads the
                 constraints again once the routed parasitics are in, so
                 that the port budgets count from the register that
                 sign-off chooses on the routed tree. The ECO with new cells

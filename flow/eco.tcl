@@ -151,6 +151,35 @@ puts [format "eco: %d cells swapped, %d of %d standard cells now SLVT (%.1f%%)" 
 # or wire. Only cells with 50 ps of setup slack on every pin that the path
 # uses are taken, and a round that costs setup at the slow corner is taken
 # back whole.
+#
+# A flip-flop is taken as the launch of a short path: its output is slower
+# in RVT. Run r21 ended with 6 hold misses at FF, -1.4 ps at worst, each from
+# a message-return port register (SDFHx1, LVT) through one RVT inverter into
+# the buffer's first entry; the inverter was already RVT, so only the launch
+# register could slow the path. A flip-flop is also the capture of the paths
+# into it, whose setup and hold times change with its flavour, and the
+# round's take-back sees only the worst slack and setup's total; so a
+# flip-flop is taken only when each of its pins has 50 ps of setup slack and
+# its data and scan inputs have 10 ps of hold slack.
+proc launch_swap_safe {db_inst} {
+    foreach iterm [$db_inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [get_pins -quiet [$db_inst getName]/[$mterm getName]]
+        if {[llength $pin] == 0} continue
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && [sta::time_ui_sta $setup] < 50e-12} { return 0 }
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK}} {
+            set hold [get_property $pin slack_min]
+            if {$hold ne "INF" && [sta::time_ui_sta $hold] < 10e-12} { return 0 }
+        }
+    }
+    return 1
+}
+# The swaps aim 2 ps over zero, since the sign-off's timing of the same
+# database differs from this one by about a tenth of a ps (run r21: -1.5 ps
+# here, -1.4 ps at sign-off) and a path at +0.2 ps is not met with room.
+set hold_target 2
 proc tns_ps {corner} {
     return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]
 }
@@ -163,7 +192,7 @@ for {set round 1} {$round <= 5} {incr round} {
     # Pick the cells first
     set path_pins [dict create]
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
             -group_path_count 1000 -endpoint_path_count 1] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
@@ -178,7 +207,10 @@ for {set round 1} {$round <= 5} {incr round} {
         set pin [get_pins $pin_name]
         set db_inst [sta::sta_to_db_inst [$pin instance]]
         set name [[$db_inst getMaster] getName]
-        if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $name]} continue
+        if {[regexp {^(ASYNC|DHL|DLL|ICG)} $name]} continue
+        if {[regexp {^(DFF|SDF)} $name]} {
+            if {[get_property $pin direction] ne "output" || ![launch_swap_safe $db_inst]} continue
+        }
         if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] == 0
             && [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0} continue
         set master [[ord::get_db] findMaster $slower]
