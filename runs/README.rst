@@ -130,6 +130,16 @@ r21    899fd13  sign-off, clone  +15.6     0          -1.4    0         3      7
                 class, 30
                 passes and
                 routed ECO
+e22    566215c  routed ECO with  +15.6     0          +2.1    0         3      73,819      10,157
+                launch flip-                          ps                         routed      routed
+                flops in the                          at FF
+                hold swaps on
+                run r21
+p26    a1cf6b2  first global     -         -          -       0         -      -           -
+                route pass of
+                run r21's tree,
+                clock on M6 and
+                M7
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -181,6 +191,10 @@ Records:
 - r21: the keep-out beside the pin edges, hold budgets by class at global
   route and 30 router passes, with run e21, the slew swaps of the routed
   ECO on run r20 (``r21_pin_keepout.rst``)
+- r22: hold budgets on the data paths at global route and launch
+  flip-flops in the routed ECO's hold swaps, with run e22, the new ECO on
+  run r21, and probe p26, the clock's detour in channel AB
+  (``r22_data_path_budgets.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -1,0 +1,118 @@
+r22 Hold budgets on the data paths, launch flip-flops in the hold swaps
+======================================================================
+
+This record holds run e22, the routed ECO of commit 566215c on run r21's
+routed database, probe p26, a first global route of run r21's clock tree
+with the clock on M6 and M7, and run r22, a whole ``make signoff`` from an
+empty build folder in a fresh clone of commit 566215c. Four threads in
+each tool and eight in detailed route, as the Makefile pins them.
+
+Changes against run r21
+-----------------------
+
+Hold budgets on the data paths alone (commit a1cf6b2). Run r21 set its
+hold budgets as clock uncertainty on the clock pins of 729 input-port
+capture registers (30 ps) and 3,446 write-bus and buffer-entry registers
+(20 ps). That uncertainty covers every path into those registers, their
+scan inputs too, and global route put in 3,748 hold buffers instead of
+355. On run r21's clock tree (placement estimate, FF) 2,534 scan inputs
+of the second class lay under 25 ps of hold slack against 793 data pins,
+and 304 scan inputs of the port captures against 274 data pins; the scan
+paths did not lose hold after route in run e20, the data paths did. The
+budgets are now minimum delays, set for global route's repair only: 20 ps
+on paths from the 650 data input ports and 10 ps on paths into the 3,436
+data pins of the write buses' registers and the buffer entries. A
+minimum delay adds to the hold requirement and keeps the clocks' latency,
+uncertainty and pessimism removal, which a test on run r21's clock tree
+showed before the change (``write_data[237]/D`` at FF: 12.66 ps without,
+2.66 ps with 10 ps, 12.66 ps again once taken off; its scan input
+27.72 ps throughout; ``link_data[95]/D`` from ``in_valid``: 40.83 ps,
+20.83 ps with 20 ps). ``flow/grt_post.tcl`` takes both off and stops
+the stage if the constraints written after it still hold a minimum delay.
+
+Launch flip-flops in the ECO's hold swaps (commit 566215c). Run r21's six
+misses at FF each ran from a message-return port register (SDFHx1, LVT)
+through one inverter that was already RVT into the message-return
+buffer's first entry, so the swap had nothing left to slow. The hold
+swaps now also take the launching flip-flop of a short path to RVT, when
+each of its pins holds 50 ps of setup slack and its data and scan inputs
+10 ps of hold slack (it is also the capture of the paths into it, whose
+setup and hold times change with its flavour), and they aim 2 ps over
+zero, since the sign-off's timing of the same database differs from the
+ECO's by about a tenth of a ps.
+
+Run e22: the new ECO on run r21
+-------------------------------
+
+Run e22 is ``make eco`` and ``make signoff`` in a clone of commit 566215c
+with run r21's build folder copied in and ``flow/grt_pre.tcl`` checked out
+at commit 991d64c, so that the stamps held global route and detailed
+route as run r21 made them (the new global route hooks would have
+rebuilt both). A first try at a zero target took FF hold to +0.2 ps with
+eight swaps; at 2 ps::
+
+    eco: before, fast hold slack -1.5 ps, total -0.006 ns
+    eco: round 1, 2 paths, 7 cells swapped to SLVT, setup slack 15.6 ps
+    eco: hold round 1, 25 cells slowed, hold slack 15.2 ps slow, 2.1 ps fast
+    eco: 41 slew drivers swapped to SLVT, pins over the slew limit 95 -> 31, 8513 of 73807 standard cells now SLVT (11.5%)
+    eco: after, slow setup slack 15.6 ps, total 0.000 ns
+    eco: after, fast hold slack 2.1 ps, total 0.000 ns
+
+The sign-off command agreed: hold +15.2 ps at SS, +8.9 ps at TT and
++2.1 ps at FF in both modes, setup +15.6 ps at func/SS. Every slack item
+passed, and the command failed the slack class only because the pending
+list still held its row::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row carronade_ta:slack: remove the row
+    SIGNOFF FAIL carronade_ta (not signed off): 23 passed; failed: slack; open: routing, lvs, electrical
+
+The row is gone from the pending list. Routing (3 markers), LVS (1 short)
+and electrical (29, 17 and 21 slew pins at SS, TT and FF) stay as in run
+r21, since the wires are run r21's. The own checks gave run r21's
+figures: the clock report fails (136.2 ps at SS, 101.2 ps at FF), the RC
+correlation fails (6.42% and 22.62% capacitance, 14.26% and 36.46% wire
+delay), the others pass.
+
+Probe p26: the clock's detour in channel AB
+-------------------------------------------
+
+Run r21's latest flip-flop, ``u_intake.queue_inst[20]``, sits behind
+``clknet_gated_9_1_4``, one BUFx12f at (66.7, 239.8) um driving three
+balancing buffers at x 66 um, y 153.4, 278.4 and 287.0 um. Its routed
+wire is 246 um (M5 130.5, M6 86.4, M7 25.0 um) against 134 um between
+its pins: the branch to the south runs 40 um west on M6 to x 26 um, west
+of column A, 100 um south on M5, and 40 um east again at y 141 um. The
+global route guides of run r21 hold the same detour, so it is global
+route's choice, not the detailed router's: vertical capacity on M5 and M7
+in channel AB between y 150 and 240 um is taken by signal wires.
+
+Intake queue gates 9, 10, 12, 21 and 22 each rebuild their flip-flops'
+tree under one branch buffer whose leaves span 134 to 136 um, because
+each gate's flip-flops spread over 170 um of the queue. Splitting the
+branches by a smaller span only moves the long wire up one level (a
+simulation of the split on run r21's leaves: 122 um from driver to its
+farthest load at any span from 60 to 100 um, against 104 um at 150).
+
+Probe p26 ran the first global route pass of run r21's clock tree twice,
+two threads each, once with the clock on M5 to M7 as the flow has it and
+once on M6 and M7, and timed the clock with global route's parasitics
+and without derates at SS:
+
+=================================  ==========  ==========
+Figure                             M5 to M7    M6 and M7
+=================================  ==========  ==========
+overflow at the end                0           0
+usage                              36.09%      36.03%
+first pass                         11.4 min    9.2 min
+earliest flip-flop                 497.6 ps    478.9 ps
+latest flip-flop                   656.5 ps    625.8 ps
+flip-flop skew                     158.9 ps    146.9 ps
+=================================  ==========  ==========
+
+Global route's estimate is 23 ps over run r21's routed skew (136.2 ps),
+and the earliest flip-flops are the writeback and message-return port
+registers, the latest the intake queue's entries. M6 and M7 take 12 ps
+off without congestion, which is not enough on its own: the skew needs
+the queue's gated trees to arrive earlier, or the tree above the port
+registers to arrive later, at the clock tree stage.
