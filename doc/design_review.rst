@@ -249,8 +249,9 @@ added here.
        ECO, reading the constraints on the routed tree, 19 endpoints
        (-7.9 ps at FF); run e21's ECO, swapping slew drivers to SLVT,
        49 slew pins at SS; run r21 with hold budgets by class at global
-       route, 6 hold endpoints (-1.4 ps at FF) and 29 slew pins at SS
-       (open)
+       route, 6 hold endpoints (-1.4 ps at FF) and 29 slew pins at SS;
+       run e22's ECO, slowing launch flip-flops too, hold met (+2.1 ps at
+       FF); slew open
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.

@@ -1087,9 +1087,11 @@ heavier, time the ports with the Liberty views, which carry neither.
 In run r18 setup was met on every path at SS, TT and FF, the ports' paths
 included. Hold inside the block missed on the path from ``scan_in[5]`` to a
 scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
-endpoints at FF. In run r21 hold is met at SS and TT and misses at FF on
+endpoints at FF. In run r21 hold was met at SS and TT and missed at FF on
 6 endpoints by up to 1.4 ps, all on paths from the message-return port
-registers into the first entry of the message-return buffer. Every input, scan inputs
+registers into the first entry of the message-return buffer; in run e22,
+run r21's route with the routed ECO of commit 566215c, hold is met at
+every corner (+2.1 ps at FF). Every input, scan inputs
 included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
 they do not change what you must meet.
