@@ -116,3 +116,25 @@ registers, the latest the intake queue's entries. M6 and M7 take 12 ps
 off without congestion, which is not enough on its own: the skew needs
 the queue's gated trees to arrive earlier, or the tree above the port
 registers to arrive later, at the clock tree stage.
+
+Only a few clock pins make run r21's skew. With the sign-off's SS
+parasitics and no derates (the clock report's view) the flip-flops'
+insertion runs from 464.5 ps to 600.7 ps, with the 1st percentile at
+467.6 ps, the median at 504.5 ps and the 99th percentile at 545.5 ps;
+eight flip-flops lie above 560 ps: ``queue_inst[20]`` (600.7 ps, gate 9),
+``queue_inst[1216]`` (573.4 ps, gate 22, behind the same kind of branch)
+and six of the message-return buffer's entry 0 (562.1 to 562.5 ps). The
+earliest are whole leaves of 20 flip-flops of the register tree. A test
+on run e22's final database swapped the clock buffers from each of the
+two late flip-flops up to its clock gate to SLVT (six cells each, the
+same footprint): they came to 562.0 and 534.3 ps, and the flip-flops'
+skew to 98.0 ps. That alone would not pass the clock report, since its
+macro class also misses at SS: the macros' insertion runs from 425.1 to
+544.2 ps (119.1 ps against 100). The early macro, thread 2's even bank,
+is 38.6 ps ahead of the next one because ``flow/cts_post.tcl`` hung its
+buffer on the net above its nearest leaf buffer, which in that part of
+the tree is a third-level net, one stage above the others' fourth level.
+A Vt swap of that one buffer gives a few ps. Both fixes belong to the
+clock tree stage: the macros hung at the same depth, and the intake
+queue's gated branches kept off channel AB's vertical tracks (record r22
+does not test them).
