@@ -140,6 +140,10 @@ p26    a1cf6b2  first global     -         -          -       0         -      -
                 run r21's tree,
                 clock on M6 and
                 M7
+p27    39185e5  clock tree       -43.3     -          +9.3    0         -      -           -
+                probe, macros                         ps
+                balanced with
+                the flip-flops
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -193,8 +197,8 @@ Records:
   ECO on run r20 (``r21_pin_keepout.rst``)
 - r22: hold budgets on the data paths at global route and launch
   flip-flops in the routed ECO's hold swaps, with run e22, the new ECO on
-  run r21, and probe p26, the clock's detour in channel AB
-  (``r22_data_path_budgets.rst``)
+  run r21, probe p26, the clock's detour in channel AB, and probe p27,
+  the macros balanced with the flip-flops (``r22_data_path_budgets.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -138,3 +138,40 @@ A Vt swap of that one buffer gives a few ps. Both fixes belong to the
 clock tree stage: the macros hung at the same depth, and the intake
 queue's gated branches kept off channel AB's vertical tracks (record r22
 does not test them).
+
+Probe p27: the macros balanced with the flip-flops
+--------------------------------------------------
+
+Probe p27 is the clock tree stage of commit 39185e5 with one change in
+``flow/cts_balance.tcl``: a macro counts as a sink like a flip-flop, so
+that each macro's own buffer, which drives only the macro, forms a group
+that the balancing rounds may raise. It started from run r22's placed
+database (byte-identical to run r21's), ran the clock tree stage on four
+threads, and then the first global route pass of probe p26 with the clock
+on M6 and M7, timed the same way (global route's parasitics, no derates,
+SS)::
+
+    cts_balance: 535 groups, flip-flops 422.2 to 583.4 ps, target 527.1 ps
+    cts_balance: 656 buffers added
+
+=================================  ==================  ==================
+Figure                             probe p26 (run      probe p27
+                                   r21's tree)
+=================================  ==================  ==================
+balancing groups, buffers          520, 644            535, 656
+ceiling of the balancing           572.0 ps            583.4 ps
+hold buffers at the clock tree     1,394               1,399
+macros' insertion                  432.5 to 579.2 ps   503.1 to 571.7 ps
+macros' skew                       146.7 ps            68.6 ps
+flip-flops' insertion              478.9 to 625.8 ps   483.0 to 722.1 ps
+flip-flops' skew                   146.9 ps            239.1 ps
+=================================  ==================  ==================
+
+The macros close up as intended: the early bank of thread 2 rose from
+432.5 to 511.7 ps. The flip-flops did not hold: the whole gather window
+came out at 721 to 722 ps, about 80 ps later than in probe p26. The
+balancing's ceiling, its latest sink, rose from 572.0 to 583.4 ps once
+the macros counted, so groups that had been held one stage short of it
+could rise further; whether that alone moved the window's branch by some
+three stages was not traced. The change is not taken. The next try should raise the macros
+against their own ceiling, with the flip-flops' ceiling left as it is.
