@@ -74,6 +74,21 @@ figures: the clock report fails (136.2 ps at SS, 101.2 ps at FF), the RC
 correlation fails (6.42% and 22.62% capacitance, 14.26% and 36.46% wire
 delay), the others pass.
 
+Release run on run e22
+----------------------
+
+``signoff run signoff/carronade_ta.toml --release`` ran on run e22's
+database in run e22's clone, on three threads, with the pending list
+without the slack row. A release allows nothing open::
+
+    FAIL  lvs          6 of 7 items passed
+    FAIL  electrical   7 of 13 items passed
+    FAIL  routing      4 of 7 items passed
+    SIGNOFF FAIL carronade_ta (not signed off): 25 passed; failed: routing, lvs, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Slack passes in the release run too; the three failing classes are the
+three pending rows.
+
 Probe p26: the clock's detour in channel AB
 -------------------------------------------
 
