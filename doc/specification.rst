@@ -520,6 +520,12 @@ builder their trees are rebuilt: flip-flops in groups of at most 16 within
 50 um under a BUFx8 at each group's centre, up to four groups under a
 BUFx12f, the same number of levels on every branch, and the builder's mean
 delay from the gate kept, so that the tree above the gate stays balanced.
+Leaves that come early are raised by a buffer ahead of them, at most five
+rounds, toward the 90th percentile of the flip-flops and never past the
+latest one. Each macro hangs on the net above its nearest leaf buffer
+through a buffer of its own, and those nets are not all at one depth, so
+each macro's buffer is then raised the same way against the macros' own
+median and latest arrival.
 
 The skew of the flip-flops' clock pins, the spread of their insertion
 delays, must stay within 100 ps at SS and at FF. Setup allows far more: the

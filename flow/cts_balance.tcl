@@ -208,3 +208,54 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         $round [llength $insertions] $undone [lindex $arrivals 0] [lindex $arrivals end]]
 }
 puts "cts_balance: $added buffers added"
+
+# Raise the early macros
+# Each macro hangs on the register tree through a buffer of its own
+# (flow/cts_post.tcl), on the net above its nearest leaf buffer, and those
+# nets are not all at one depth: in run r21 thread 2's even bank hung a level
+# higher than the rest and came 38.6 ps before the next macro, and the
+# macros' skew was 119.1 ps at SS against the bound of 100 ps (record r22).
+# Each macro's own buffer is raised here as a flip-flop group is above, but
+# against the macros' own median and latest arrival, so that the flip-flops'
+# target and ceiling stay as they were: probe p27 let the macros count with
+# the flip-flops, and the gather window rose by some 80 ps.
+set macro_groups {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm clk]
+    set net [$clock getNet]
+    if {$net eq "NULL"} { error "cts_balance: [$inst getName] has no clock net" }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || $loads != 1} {
+        error "cts_balance: the clock of [$inst getName] has no buffer of its own"
+    }
+    lappend macro_groups [list [$driver findITerm A] $clock]
+}
+set macro_raised 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set times [lsort -real [lmap group $macro_groups { arrival [lindex $group 1] }]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set macro_ceiling [lindex $times end]
+    set insertions {}
+    foreach group $macro_groups {
+        lassign $group entry clock
+        set time [arrival $clock]
+        if {$median - $time < 0.6 * $stage || $time + $stage > $macro_ceiling} continue
+        lappend insertions [list [delay_entry $entry $balance_master macro_${round}_[llength $insertions]] $clock]
+    }
+    if {![llength $insertions]} break
+    estimate_parasitics -placement
+    foreach insertion $insertions {
+        lassign $insertion cells clock
+        if {[arrival $clock] > $macro_ceiling} { undo_entry $cells } else { incr macro_raised }
+    }
+    estimate_parasitics -placement
+    set times [lsort -real [lmap group $macro_groups { arrival [lindex $group 1] }]]
+    puts [format "cts_balance: macro round %d, %d raised, macros now %.1f to %.1f ps" \
+        $round [llength $insertions] [lindex $times 0] [lindex $times end]]
+}
+puts "cts_balance: $macro_raised buffers added ahead of macros"
