@@ -144,6 +144,11 @@ p27    39185e5  clock tree       -43.3     -          +9.3    0         -      -
                 probe, macros                         ps
                 balanced with
                 the flip-flops
+p28    683f25f  clock tree       -43.3     -          +9.3    0         -      -           -
+                probe, macros                         ps
+                raised against
+                their own
+                arrivals
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -197,8 +202,9 @@ Records:
   ECO on run r20 (``r21_pin_keepout.rst``)
 - r22: hold budgets on the data paths at global route and launch
   flip-flops in the routed ECO's hold swaps, with run e22, the new ECO on
-  run r21, probe p26, the clock's detour in channel AB, and probe p27,
-  the macros balanced with the flip-flops (``r22_data_path_budgets.rst``)
+  run r21, probe p26, the clock's detour in channel AB, and probes p27 and
+  p28, the macros balanced with the flip-flops and against their own
+  arrivals (``r22_data_path_budgets.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -188,5 +188,38 @@ came out at 721 to 722 ps, about 80 ps later than in probe p26. The
 balancing's ceiling, its latest sink, rose from 572.0 to 583.4 ps once
 the macros counted, so groups that had been held one stage short of it
 could rise further; whether that alone moved the window's branch by some
-three stages was not traced. The change is not taken. The next try should raise the macros
-against their own ceiling, with the flip-flops' ceiling left as it is.
+three stages was not traced. The change is not taken.
+
+Probe p28: the macros raised against their own arrivals
+--------------------------------------------------------
+
+Probe p28 keeps the flip-flops' balancing as it was and then raises each
+macro's own buffer in rounds of its own: a macro more than 0.6 of a stage
+before the macros' median gets one buffer ahead of its buffer, unless that
+would take it past the latest macro. Same start and same global route
+probe as probe p27 (commit 683f25f carries the change)::
+
+    cts_balance: 644 buffers added
+    cts_balance: macro round 1, 5 raised, macros now 472.7 to 583.5 ps
+    cts_balance: macro round 2, 1 raised, macros now 496.7 to 583.5 ps
+    cts_balance: macro round 3, 1 raised, macros now 520.6 to 583.5 ps
+    cts_balance: 7 buffers added ahead of macros
+
+=================================  ==================  ==================
+Figure (global route, M6 and M7)   probe p26           probe p28
+=================================  ==================  ==================
+hold buffers at the clock tree     1,394               1,405
+setup at the clock tree            -43.3 ps            -43.3 ps
+macros' insertion                  432.5 to 579.2 ps   501.3 to 591.0 ps
+macros' skew                       146.7 ps            89.7 ps
+flip-flops' insertion              478.9 to 625.8 ps   475.0 to 622.9 ps
+flip-flops' skew                   146.9 ps            147.9 ps
+flip-flops' mean                   520.8 ps            513.5 ps
+=================================  ==================  ==================
+
+The macros close up and the flip-flops stay where they were. Global
+route's estimate has run above the routed figures (run r21: 158.9 ps
+against 136.2 ps for the flip-flops), so the macros may end well inside
+the bound after routing; no routed run has this change yet. The
+flip-flops' skew is still set by the intake queue's detoured branches
+(``queue_inst[20]`` at 622.9 ps).
