@@ -149,6 +149,10 @@ p28    683f25f  clock tree       -43.3     -          +9.3    0         -      -
                 raised against
                 their own
                 arrivals
+p29    3a49d5c  global route     -22.3     -          met     0         -      71,629      -
+                probe of p28's
+                tree, clock on
+                M6 and M7
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -202,9 +206,10 @@ Records:
   ECO on run r20 (``r21_pin_keepout.rst``)
 - r22: hold budgets on the data paths at global route and launch
   flip-flops in the routed ECO's hold swaps, with run e22, the new ECO on
-  run r21, probe p26, the clock's detour in channel AB, and probes p27 and
+  run r21, probe p26, the clock's detour in channel AB, probes p27 and
   p28, the macros balanced with the flip-flops and against their own
-  arrivals (``r22_data_path_budgets.rst``)
+  arrivals, and probe p29, global route of that tree with the clock on
+  M6 and M7 (``r22_data_path_budgets.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

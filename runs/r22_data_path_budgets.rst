@@ -223,3 +223,37 @@ against 136.2 ps for the flip-flops), so the macros may end well inside
 the bound after routing; no routed run has this change yet. The
 flip-flops' skew is still set by the intake queue's detoured branches
 (``queue_inst[20]`` at 622.9 ps).
+
+Probe p29: global route of probe p28's tree, clock on M6 and M7
+---------------------------------------------------------------
+
+Probe p29 is ``make grt`` of commit 3a49d5c (data-path hold budgets and
+the macros raised, probe p28's clock tree databases) with one line of
+``flow/fastroute.tcl`` changed so that the clock routes on M6 and M7,
+four threads, beside run r22's detailed route:
+
+=================================  ==========  ==========
+Figure at global route             run r22     probe p29
+=================================  ==========  ==========
+clock layers                       M5 to M7    M6 and M7
+congested gcells, pass 5 / 10      301 / 2     369 / 5
+overflow at the end                0           0
+slew repair                        580 nets,   572 nets,
+                                   1,090       1,078
+                                   buffers     buffers
+setup before repair                -162.1 ps   -127.3 ps
+setup after repair                 -56.3 ps    -22.3 ps
+endpoints under the hold target    1,584       971
+hold buffers                       1,436       1,489
+cells                              71,632      71,629
+stage time                         61 min      70 min
+=================================  ==========  ==========
+
+Setup before repair starts 35 ps better: run r22's worst path at that
+point ends at a macro's address pin, which the raised macros now capture
+later, and probe p29's at ``u_issue.need_even``. The clock on M6 and M7
+costs congestion at the fifth pass (369 gcells against 301) and ends
+without overflow. The layer change is not committed: what it does to the
+router's markers is unknown, and ``flow/config.mk`` names the clock's
+bottom layer, whose change rebuilds every stage. Probe p29's databases
+are kept for a detailed route.
