@@ -135,6 +135,13 @@ e22    566215c  routed ECO with  +15.6     0          +2.1    0         3      7
                 flops in the                          at FF
                 hold swaps on
                 run r21
+r22    566215c  sign-off, whole  +7.4      0          +2.1    0         2      71,632      10,018
+       1a82d36  make signoff                          ps                         routed      routed
+                from an empty                         at FF
+                build folder,
+                hold budgets
+                on the data
+                paths
 p26    a1cf6b2  first global     -         -          -       0         -      -           -
                 route pass of
                 run r21's tree,
@@ -204,8 +211,9 @@ Records:
 - r21: the keep-out beside the pin edges, hold budgets by class at global
   route and 30 router passes, with run e21, the slew swaps of the routed
   ECO on run r20 (``r21_pin_keepout.rst``)
-- r22: hold budgets on the data paths at global route and launch
-  flip-flops in the routed ECO's hold swaps, with run e22, the new ECO on
+- r22: a whole ``make signoff`` from an empty build folder with hold
+  budgets on the data paths at global route and launch flip-flops in the
+  routed ECO's hold swaps, with run e22, the new ECO on
   run r21, probe p26, the clock's detour in channel AB, probes p27 and
   p28, the macros balanced with the flip-flops and against their own
   arrivals, and probe p29, global route of that tree with the clock on
@@ -234,5 +242,8 @@ r21    2,862        3,748         keep-out, and hold budgets of 20 and
                                   30 ps on 4,175 registers at global
                                   route (clock tree of probe p24)
 p20    2,784        930           setup guard in the balancing
+r22    2,862        1,436         hold budgets of 20 and 10 ps on the
+                                  data paths only (run r21's clock
+                                  tree, byte-identical)
 =====  ===========  ============  =====================================
 

@@ -74,6 +74,142 @@ figures: the clock report fails (136.2 ps at SS, 101.2 ps at FF), the RC
 correlation fails (6.42% and 22.62% capacitance, 14.26% and 36.46% wire
 delay), the others pass.
 
+Run r22: a whole make signoff from an empty build folder
+--------------------------------------------------------
+
+Run r22 is ``make grt`` in a fresh clone of commit 566215c with an empty
+build folder, then ``make signoff`` in the same clone, moved before that
+step to commit 1a82d36, which changes only the pending list and the run
+records; no input of any stage changed, so the run is what a clean
+checkout of commit 1a82d36 builds. The stages before global route wrote
+the same databases as runs r21 and p24: ``3_place.odb`` and ``4_cts.odb``
+have the same sha1 as run r21's. Started at 08:59, global route done at
+10:41, detailed route from 10:51 to 13:03, sign-off and own checks done
+at 13:40; the hand-off views followed.
+
+Global route: 1,436 hold buffers for 1,584 endpoints under the target
+(run r21: 3,748 for 3,814), in 61 minutes (95)::
+
+    grt_pre: hold budget 20 ps on paths from 650 data input ports, 10 ps on paths into 3436 write bus and buffer data pins
+    [INFO RSZ-0038] Inserted 1090 buffers in 580 nets.
+    [INFO RSZ-0046] Found 1584 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1436 hold buffers.
+    grt_post: hold budget taken off, no minimum delay left
+    [INFO FLW-0009] Clock core_clk slack -56.261
+
+Setup after repair is -56.3 ps, as in run r20 (-59.3) and probe p24
+(-56.3), against run r21's -19.0 ps. Congested gcells 301 at pass 5 and
+2 at pass 10, no overflow at the end.
+
+Detailed route took 2 h 12 min on eight threads with 37.5 GB at the
+peak and ended its 30 passes with 2 markers (run r21: 3)::
+
+    pass        0       1       2      3 ...   10 ...  end
+    run r21  49,007  20,363  19,143  2,795 ...  77 ...   3
+    run r22  48,904  20,020  19,215    ... ...  67 ...   2
+
+    Metal Spacing, M2: u_regfile.g_thread[1].u_bank_odd.u_sram.u_macro and rdata[86] at (91.355, 218.376)
+    Metal Spacing, M3: u_regfile.g_thread[2].u_bank_even.rdata[205] and VSS at (67.305, 171.703)
+
+The first is column B's west pin edge again, a wire ending 13 nm from
+the macro; the second lies in channel AB beside column A's east pin
+edge, between a read-data wire and a supply strap. Neither is a short.
+
+Routed ECO::
+
+    eco: before, slow setup slack 7.4 ps, total 0.000 ns
+    eco: before, fast hold slack -5.1 ps, total -0.022 ns
+    eco: hold round 1, 44 cells slowed, hold slack 17.4 ps slow, 2.1 ps fast
+    eco: 43 slew drivers swapped to SLVT, pins over the slew limit 108 -> 51, 8810 of 71620 standard cells now SLVT (12.3%)
+    eco: after, slow setup slack 7.4 ps, total 0.000 ns
+    eco: after, fast hold slack 2.1 ps, total 0.000 ns
+
+Sign-off::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 38 pins over; worst _054819_/B 0.4041 ns (at most 0.32), ...
+            fail slew/func/TT: 15 pins over; worst _054274_/C2 0.3412 ns (at most 0.32), ...
+            fail slew/func/FF: 33 pins over; worst _054274_/C2 0.3512 ns (at most 0.32), ...
+    PASS  slack        36 of 36 items passed
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row carronade_ta:lvs: remove the row
+    OPEN  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M2: 1 ...
+            fail rules/Metal_Spacing/M3: 1 ...
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL carronade_ta (not signed off): 24 passed; failed: lvs; open: routing, electrical
+
+The traced GDS has no short, so the LVS class failed only on its pending
+row, which is now gone (commit 1284846); with it gone the verdict is
+open on routing and electrical with 25 checks passed. Setup is met by
+7.4 ps at func/SS, hold by 17.4, 10.7 and 2.1 ps at SS, TT and FF, in
+both modes. Slew is worse than run r21's at SS and FF.
+
+Own checks: the four-state simulation, the floorplan and scan check on
+the final database, the scan shift simulation and the stage margin pass,
+each with its failing case; the clock report and the RC correlation
+fail::
+
+    flip-flops   7554 pins  insertion min   465.8  mean   509.1  max   575.2 ps  skew  109.4 ps  bound 100 ps  FAIL
+      earliest u_wb_port.push_data[60]$_DFF_P_/CLK, latest u_intake.queue_inst[1124]$_DFF_P_/CLK
+    macros         14 pins  insertion min   427.7  mean   499.9  max   562.9 ps  skew  135.2 ps  bound 100 ps  FAIL
+    flip-flops   7554 pins  insertion min   276.1  mean   309.0  max   368.5 ps  skew   92.4 ps  bound 100 ps  PASS
+    macros         14 pins  insertion min   256.6  mean   302.6  max   356.9 ps  skew  100.3 ps  bound 100 ps  FAIL
+    capacitance              median   6.22%  90th  22.43%  bias  +0.28%  (limits 5% and 15%) FAIL
+    wire delay               median  14.29%  90th  35.76%  bias  -6.29%  (limits 5% and 15%) FAIL
+    35 endpoints lose more than 25 ps, 99.82% stay inside the margin (at least 99% must)
+
+The flip-flops' skew fell from 136.2 to 109.4 ps at SS with the same
+clock tree, and the latest flip-flop is now ``queue_inst[1124]`` at
+575.2 ps (run r21: ``queue_inst[20]`` at 600.7 ps); how this global
+route took the intake branches was not traced. The macros' skew rose to 135.2 ps at SS and now fails at
+FF too; commit 683f25f, which has no routed run yet, is aimed at it.
+
+=============================  ==========================  ==========================  ==========================
+Figure                         run r21                     run e22                     run r22
+=============================  ==========================  ==========================  ==========================
+setup, func/SS                 +15.6 ps                    +15.6 ps                    +7.4 ps
+hold, SS / TT / FF             +15.2 / +8.9 / -1.4 ps      +15.2 / +8.9 / +2.1 ps      +17.4 / +10.7 / +2.1 ps
+slew over the limit, SS/TT/FF  29 / 17 / 21 pins           29 / 17 / 21 pins           38 / 15 / 33 pins
+worst slew, SS                 429 ps                      429 ps                      404 ps
+router markers                 3 after 30 passes           3 (run r21's route)         2 after 30 passes
+detailed route                 2 h 16 min, 38.0 GB         -                           2 h 12 min, 37.5 GB
+DRC markers                    0 (120 of 600 windows)      0 (120 of 600 windows)      0 (120 of 600 windows)
+LVS shorts                     1                           1                           0
+flip-flop skew, SS / FF        136.2 / 101.2 ps            136.2 / 101.2 ps            109.4 / 92.4 ps
+macro skew, SS / FF            119.1 / 83.7 ps             119.1 / 83.7 ps             135.2 / 100.3 ps
+port registers from the mean   42.1 ps                     -                           61.5 ps
+hold buffers, global route     3,748                       3,748                       1,436
+IR drop                        1.01% VSS, 0.76% VDD        -                           0.98%
+power at TT, bench workload    100.8 mW                    -                           100.9 mW
+cells, cell area               73,819, 10,157 um2          73,819, 10,157 um2          71,632, 10,018 um2
+wire after route               1.65 m                      1.65 m                      1.65 m
+layer RC, capacitance          6.42% / 22.61%              6.42% / 22.62%              6.22% / 22.43%
+layer RC, wire delay           14.26% / 36.46%             14.26% / 36.46%             14.29% / 35.76%
+stage margin                   99.76%                      99.76%                      99.82%
+global route stage             95 min                      -                           61 min
+=============================  ==========================  ==========================  ==========================
+
+A dash means that the run did not measure the figure. Power, IR drop and
+the timing of paths through the macros rest on the macros' typical-only
+view and their assumed 3 mW, so they are estimates. The port registers
+sit 61.5 ps from the mean against the limit of 62.5 ps, which the
+sign-off's sdc check passes, with less room than in run r21.
+
+.. image:: images/r22_final.png
+   :width: 300
+   :alt: final layout of run r22
+
+What is next
+------------
+
+A routed run of commit 683f25f (the macros raised), from probe p29's
+global route if the clock on M6 and M7 is taken, or from a clean
+checkout; a clock tree fix for the intake queue's gated branches that
+cross channel AB; and the slew pins, which need new cells before
+detailed route, aimed at the long nets of placement's buffers rather
+than a global margin.
+
 Release run on run e22
 ----------------------
 
