@@ -200,6 +200,25 @@ sign-off's sdc check passes, with less room than in run r21.
    :width: 300
    :alt: final layout of run r22
 
+Hand-off
+--------
+
+``make signoff`` went on to ``make handoff``, ``make handoff-check`` and
+its failing case on run r22's final database. Every view read back with
+the RTL's 982 port bits, and the case with flipped pins failed on the LEF
+and the fast Liberty as it must::
+
+    handoff_check: ok   LEF size                     198.720 x 298.080 um against the die 198.720 x 298.080 um
+    handoff_check: ok   Liberty corners              slow 0.63 V 553.81116 ps, typical 0.70 V 428.00577 ps, fast 0.77 V 359.44150 ps
+    handoff_check: ok   SPEF annotation              171 drivers without parasitics, 0 of them with loads, 0 partly annotated
+    handoff_check: ok   GDS pin labels               984 labels against 984 ports and supplies, 0 missing, 0 extra
+    handoff_check: PASSED
+    handoff_flipped_pins: PASS, the check failed on the LEF and the fast Liberty as it must
+    signoff: sign-off command exit 1, own checks exit 2
+
+The sign-off command's exit 1 is the LVS row described above; the own
+checks' exit 2 comes from the clock report and the RC correlation.
+
 What is next
 ------------
 
