@@ -228,7 +228,9 @@ added here.
        100 ps derived from the hold budget.
      - run r18 (3,314 hold buffers); clock report of run r20, 98.1 ps at
        SS and 85.3 ps at FF (passes); run r21 on probe p24's tree, 136.2
-       ps at SS (fails, one slow balancing step, open)
+       ps at SS (fails, one slow balancing step); run r22 on the same tree,
+       109.4 ps at SS and 92.4 ps at FF, macros 135.2 ps at SS (fails,
+       open; commit 683f25f raises the early macros, probe p28, not routed)
    * - V3
      - The routed ECO could not add a cell, so 105 hold misses at FF and 441
        slew misses stayed.
@@ -251,7 +253,9 @@ added here.
        49 slew pins at SS; run r21 with hold budgets by class at global
        route, 6 hold endpoints (-1.4 ps at FF) and 29 slew pins at SS;
        run e22's ECO, slowing launch flip-flops too, hold met (+2.1 ps at
-       FF); slew open
+       FF); run r22 with hold budgets on the data paths, hold met (+2.1 ps
+       at FF) with 1,436 hold buffers at global route, 38 slew pins at SS
+       (slew open)
    * - V4
      - Detailed route took 4 h 12 min and left 585 markers where the
        crossing wires came down onto the middle banks' pin edges.
@@ -262,7 +266,8 @@ added here.
      - run r20: 23 markers after 24 passes in 2 h 20 min, all at the
        banks' pin access in channel AB; floorplan check (pin edges) and its
        case cell_in_pin_keepout; run r21 with the keep-out: 3 markers after
-       30 passes in 2 h 16 min, all on column B's west pin edge (open)
+       30 passes in 2 h 16 min, all on column B's west pin edge; run r22:
+       2 markers after 30 passes in 2 h 12 min, no LVS short (open)
    * - V5
      - IR drop 3.76% on VDD north of column C's gap.
      - high
