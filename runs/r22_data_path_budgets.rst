@@ -140,8 +140,14 @@ Sign-off::
     SIGNOFF FAIL carronade_ta (not signed off): 24 passed; failed: lvs; open: routing, electrical
 
 The traced GDS has no short, so the LVS class failed only on its pending
-row, which is now gone (commit 1284846); with it gone the verdict is
-open on routing and electrical with 25 checks passed. Setup is met by
+row, which is now gone (commit 1284846). ``signoff run --only lvs`` on
+run r22's database with the new pending list (its own ``--out``) then
+passed::
+
+    PASS  lvs          7 of 7 items passed
+
+so a whole sign-off of this database would be open on routing and
+electrical with 25 checks passed; that whole run was not repeated. Setup is met by
 7.4 ps at func/SS, hold by 17.4, 10.7 and 2.1 ps at SS, TT and FF, in
 both modes. Slew is worse than run r21's at SS and FF.
 
