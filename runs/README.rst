@@ -160,6 +160,10 @@ p29    3a49d5c  global route     -22.3     -          met     0         -      7
                 probe of p28's
                 tree, clock on
                 M6 and M7
+p30    317a01f  global route of  -20.7     -          met     0         -      -           -
+                the committed
+                raised-macro
+                tree
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:

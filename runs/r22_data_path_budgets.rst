@@ -225,6 +225,19 @@ and the fast Liberty as it must::
 The sign-off command's exit 1 is the LVS row described above; the own
 checks' exit 2 comes from the clock report and the RC correlation.
 
+Probe p30: global route of commit 317a01f
+-----------------------------------------
+
+After the records above, ``make grt`` ran in a clone of commit 317a01f
+(the macros raised, the clock on M5 to M7 as committed) from run r22's
+placed database, four threads. Its clock tree database is byte-identical
+to probe p28's. Global route took 62 minutes, ended without overflow
+(338 congested gcells at pass 5, 1 at pass 10), with setup at -20.7 ps
+after repair (run r22: -56.3) and the hold target met; the hold pass
+found 1,317 endpoints under the target and inserted 130 hold buffers
+(``RSZ-0032``), after the setup pass. Its databases are kept for a
+detailed route; it has not been routed.
+
 What is next
 ------------
 
