@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/pin_ord
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/port_registers.tcl flow/place_post.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gated_leaves.tcl flow/cts_balance.tcl
-GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl scripts/grt_snapshot.tcl
+GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_slew.tcl scripts/grt_snapshot.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 

@@ -26,6 +26,9 @@ file delete $sdc_check
 if {$left != 0} { error "grt_post: $left minimum delays left after taking the hold budget off" }
 puts "grt_post: hold budget taken off, no minimum delay left"
 
+# Report the slew and slack left (flow/grt_slew.tcl)
+report_slew_left
+
 # Keep the global-route estimates of wires and endpoint slack
 # The layer RC correlation and the stage-margin check compare them with the
 # extracted final layout.

@@ -121,3 +121,16 @@ if {[info commands dpl_detailed_placement] eq ""} {
         dpl_detailed_placement {*}$args
     }
 }
+
+# Repair the long nets' slew with their own margin after the flow's repair
+# The flow calls repair_design_helper once, before its legalisation, its
+# incremental route and its timing repair; flow/grt_slew.tcl gives the
+# reason and the margin.
+source [file join $::env(PROJECT_ROOT) flow grt_slew.tcl]
+if {[info commands flow_repair_design_helper] eq ""} {
+    rename repair_design_helper flow_repair_design_helper
+    proc repair_design_helper {} {
+        flow_repair_design_helper
+        repair_long_net_slew
+    }
+}
