@@ -9,10 +9,10 @@ given in the Carronade-TA interface, and the internal plan in the
 Carronade-TA specification.
 
 The figures below come from run r18, the run of release 1.0, unless a line
-says otherwise; the clock section gives run r21's, the best routed run since
-(record r21), which kept run r18's outline, pins and grid and added
-keep-outs beside the macros' pin edges inside the block. The design is not
-yet signed off.
+says otherwise; the clock section gives run r22's, the final run (record
+r22), which kept run r18's outline, pins and grid and added keep-outs
+beside the macros' pin edges inside the block. The design is not yet
+signed off.
 
 Views
 -----
@@ -1017,15 +1017,15 @@ functional mode and ``scan_clk`` at 10 ns in the shift mode, through one
 clock tree. The block has no generated or asynchronous clock.
 
 =============================================  ======  ======  ======
-Figure (ps, run r21)                           SS      TT      FF
+Figure (ps, run r22)                           SS      TT      FF
 =============================================  ======  ======  ======
-flip-flop insertion delay, least               464.5   -       275.2
-flip-flop insertion delay, mean                503.6   -       305.5
-flip-flop insertion delay, greatest            600.7   -       376.4
-mean clock arrival at the port registers       496.3   371.6   301.6
-largest port register offset from that mean    42.1    29.6    26.4
-clock tree path of the Liberty view, min       396.6   299.1   243.8
-clock tree path of the Liberty view, max       608.2   472.1   392.7
+flip-flop insertion delay, least               465.8   -       276.1
+flip-flop insertion delay, mean                509.1   -       309.0
+flip-flop insertion delay, greatest            575.2   -       368.5
+mean clock arrival at the port registers       501.8   375.9   305.2
+largest port register offset from that mean    61.5    43.6    33.0
+clock tree path of the Liberty view, min       399.2   300.1   243.4
+clock tree path of the Liberty view, max       582.2   457.3   385.0
 =============================================  ======  ======  ======
 
 The clock report measures the flip-flops' insertion delay at SS and FF only.
@@ -1033,15 +1033,17 @@ The Liberty rows give the least of the rising and falling values of the
 minimum path and the greatest of the maximum path.
 
 Quote the block to your clock tree with the mean clock arrival at its port
-registers as the latency of ``clk``: 496.3 ps at SS, 371.6 ps at TT and
-301.6 ps at FF (run r21; run r20: 453.8, 328.8 and 259.1 ps). The port
+registers as the latency of ``clk``: 501.8 ps at SS, 375.9 ps at TT and
+305.2 ps at FF (run r22; run r21: 496.3, 371.6 and 301.6 ps). The port
 budgets below count from that arrival, so a tree that
 balances ``clk`` with this latency sees the budgets as they are specified.
-Each port register may be clocked up to 62.5 ps from the mean, and in run r21
-every one of the 1,042 port registers was within 42.1 ps of it. The
-flip-flop skew of 136.2 ps at SS and 101.2 ps at FF is internal to the
-block; it exceeds the block's own bound of 100 ps, which run r20 met (98.1
-ps at SS), and is the block's to repair.
+Each port register may be clocked up to 62.5 ps from the mean, and in run r22
+every one of the 1,042 port registers was within 61.5 ps of it; the
+farthest, ``u_gather.window[182]``, hangs on the gather window's gated
+branch, which run r23 (a later tree, not released) put 121.2 ps from the
+mean. The flip-flop skew of 109.4 ps at SS and 92.4 ps at FF is internal
+to the block; at SS it exceeds the block's own bound of 100 ps, which run
+r20 met (98.1 ps at SS), and is the block's to repair.
 
 Reset
 -----
@@ -1089,9 +1091,9 @@ included. Hold inside the block missed on the path from ``scan_in[5]`` to a
 scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
 endpoints at FF. In run r21 hold was met at SS and TT and missed at FF on
 6 endpoints by up to 1.4 ps, all on paths from the message-return port
-registers into the first entry of the message-return buffer; in run e22,
-run r21's route with the routed ECO of commit 566215c, hold is met at
-every corner (+2.1 ps at FF). Every input, scan inputs
+registers into the first entry of the message-return buffer; in run r22
+setup and hold are met at every corner (setup +7.4 ps at SS, hold +2.1 ps
+at FF). Every input, scan inputs
 included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
 they do not change what you must meet.

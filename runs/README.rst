@@ -164,6 +164,33 @@ p30    317a01f  global route of  -20.7     -          met     0         -      -
                 the committed
                 raised-macro
                 tree
+r23    66adff7  sign-off, clone  -8.0      -0.008     -0.5    0         2      71,635      9,997
+                from probe                            ps                         routed      routed
+                p30's global                          at FF
+                route, raised
+                macros, routed
+                ECO
+p31    1a82d36  slew estimate    -         -          -       -         -      -           -
+                of run r22's
+                misses, new
+                global route
+p32    85f695f  global route     -41.9     -          -40.3   0         -      -           -
+       (first   probe, long-net                       ps
+       form)    slew margin
+                after the
+                timing repair
+p33    85f695f  global route     -16.6     -          -2.0    0         -      -           -
+                probe, long-net                       ps
+                slew margin
+                before the
+                timing repair,
+                clock on M6 and
+                M7
+r24    85f695f  detailed route   -         -          -       0         -      -           -
+                from probe
+                p33's global
+                route, running
+                at landing
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -222,6 +249,10 @@ Records:
   p28, the macros balanced with the flip-flops and against their own
   arrivals, and probe p29, global route of that tree with the clock on
   M6 and M7 (``r22_data_path_budgets.rst``)
+- r23: the raised macros routed (commit 66adff7), with probe p31, the
+  estimate of run r22's slew misses, probes p32 and p33, a slew margin for
+  long nets at global route and the clock on M6 and M7, and the start of
+  run r24 (``r23_raised_macros.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -249,5 +280,9 @@ p20    2,784        930           setup guard in the balancing
 r22    2,862        1,436         hold budgets of 20 and 10 ps on the
                                   data paths only (run r21's clock
                                   tree, byte-identical)
+r23    2,873        130           raised macros (probe p30's global
+                                  route)
+p33    2,873        1,430         long-net slew margin before the
+                                  timing repair, clock on M6 and M7
 =====  ===========  ============  =====================================
 
