@@ -1004,7 +1004,8 @@ Layer          Use inside the block
 M1, M2         standard-cell rails, M2 also signals
 M2 to M7       signals
 M4, M6         pins (M4 only on the west edge)
-M5             clock tree, macro supply straps
+M5             macro supply straps; the clock tree in runs up to r23
+M6, M7         clock tree from commit 85f695f on
 M5 to M8       supply straps and mesh
 M9             supply pins
 =============  ================================================================

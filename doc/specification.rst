@@ -506,8 +506,10 @@ There is one clock domain. ``core_clk`` (800 MHz, mode ``func``) and
 held by case analysis, at 0 in ``func`` and at 1 in ``shift``. rst_n is the
 only asynchronous input and enters ``reset_sync`` alone.
 
-The clock enters at the middle of the west edge. One register tree is built,
-wired on M5. The clock pins of the macros are taken off before tree synthesis
+The clock enters at the middle of the west edge. One register tree is built
+against M5's wire RC and routed on M6 and M7 (on M5 to M7 up to run r23,
+whose global route detoured the gather window's gated branch to twice its
+length; record r23). The clock pins of the macros are taken off before tree synthesis
 and hung on the register tree afterwards, so that macros and flip-flops are
 balanced. Clock gates are instantiated only through ``clock_gate``, on the
 queue entries, the writeback buffer entries, the window register and the
@@ -566,7 +568,8 @@ Layer          Use
 M1, M2         standard-cell rails
 M1 to M7       signals
 M4, M6         east pins
-M5             clock wiring, macro straps joined to the macros' M4 supply pins
+M5             macro straps joined to the macros' M4 supply pins
+M6, M7         clock wiring (M5 to M7 up to run r23)
 M5, M6         power straps
 M8, M9         power mesh only, one strap of each net every 20 um, block
                supply pins on M9
@@ -1004,8 +1007,9 @@ global place    a register next to every port, found from the port by the
 clock tree      one clock; the macros' clock pins taken off the tree before
                 it and hung on it after; the SDC read again, so that the port
                 budgets follow the built tree
-global route    the repaired clock tree; its repair keeps a 10% slew margin
-                and gives the scan chains' first flip-flops 70 ps of hold
+global route    the repaired clock tree; its repair keeps a 10% slew margin,
+                and 30% on nets over 100 um, whose extracted wire delay runs
+                up to 35% above the estimate (``flow/grt_slew.tcl``), and gives the scan chains' first flip-flops 70 ps of hold
                 uncertainty instead of 10 ps, because global route estimates
                 their long scan wires from the west edge high; paths from
                 the data input ports need 20 ps more hold slack and paths
