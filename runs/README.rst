@@ -186,6 +186,10 @@ p33    85f695f  global route     -16.6     -          -2.0    0         -      -
                 timing repair,
                 clock on M6 and
                 M7
+p34    85f695f  new global route  -         -          -12.7   -         -      -           -
+                of probe p33's                        ps
+                database, slew                        at FF
+                and hold read
 r24    85f695f  detailed route   -         -          -       0         -      -           -
                 from probe
                 p33's global
@@ -251,8 +255,8 @@ Records:
   M6 and M7 (``r22_data_path_budgets.rst``)
 - r23: the raised macros routed (commit 66adff7), with probe p31, the
   estimate of run r22's slew misses, probes p32 and p33, a slew margin for
-  long nets at global route and the clock on M6 and M7, and the start of
-  run r24 (``r23_raised_macros.rst``)
+  long nets at global route and the clock on M6 and M7, probe p34, and
+  the start of run r24 (``r23_raised_macros.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -154,6 +154,18 @@ long-net margin) to 49. The first global route ended without overflow in
 both probes. The hold figure at the end is the estimate with the stage's
 budgets taken off; the routed ECO's swaps close misses of a few ps.
 
+Probe p34: a new global route of probe p33's database
+-----------------------------------------------------
+
+Probe p34 routed probe p33's global-route database again in a scratch
+session, as probe p31 did for run r22, to list what is over the slew
+limit. It found 198 pins over the limit (the flow's own estimate at the
+end of probe p33's stage: 49), on nets up to 326 um, and hold at FF of
+-12.7 ps on ``u_intake.queue_inst[20]/SI`` (the flow's own: -2.0 ps). A
+new route of a repaired netlist is not the flow's route, so neither probe
+p31's nor probe p34's counts judge a setting; they were used only to name
+the nets and to read how far each pin sits from the limit.
+
 Run r24: commit 85f695f routed
 ------------------------------
 
