@@ -188,3 +188,17 @@ skew, the stage margin and setup by 8 ps. Commit 85f695f routes the clock
 on M6 and M7, where probe p33's global route kept that branch at run r22's
 length, and gives the long nets the slew margin that their extraction
 needs; run r24 routes it.
+
+What is next
+------------
+
+Run r24's figures, from its build folder or from ``make signoff`` of
+commit 85f695f, decide whether the clock on M6 and M7 keeps the gather
+window's branch and the port registers inside their budgets after
+routing, and how many slew pins the long-net margin leaves. The slew that
+the flow's timing repair leaves at the end of global route (49 pins on
+probe p33's estimate) needs its own repair before detailed route, under
+the stage's hold budgets. The macros' skew at SS (103.4 ps in run r23)
+needs a few ps more from the balancing. The two router markers of runs
+r20 to r23 sit on M2 at column B's west pin edge (x 91.36 um) and need a
+pin-access fix there.
