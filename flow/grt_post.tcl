@@ -1,5 +1,8 @@
 # After global route
 
+# Repair the slew that the timing repair left, under the stage's budgets
+repair_slew_after_timing
+
 # Take the scan chain heads' extra hold uncertainty off again
 # flow/grt_pre.tcl set it for this stage's repair; the snapshot and the
 # written constraints keep the clock's own uncertainty.

@@ -64,6 +64,33 @@ proc repair_long_net_slew {} {
     puts "grt_slew: $added cells added on long nets; pins over the slew limit on the estimate $before before, [sta::max_slew_violation_count] after"
 }
 
+# Slew left by the timing repair
+# The flow's timing repair and its legalisation come after its slew repair,
+# and probe p33's stage ended with 49 pins over the limit on its estimate.
+# flow/grt_post.tcl repairs them with the flow's margin while the stage's
+# hold budgets still stand, repairs hold again, legalises and routes the
+# changed nets, and writes the guides again.
+proc repair_slew_after_timing {} {
+    estimate_parasitics -global_routing
+    set before [sta::max_slew_violation_count]
+    set cells_before [llength [get_cells *]]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+    set added [expr {[llength [get_cells *]] - $cells_before}]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_slew_cleanup.rpt]
+    estimate_parasitics -global_routing
+    set cells_before [llength [get_cells *]]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set hold_added [expr {[llength [get_cells *]] - $cells_before}]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_hold_cleanup.rpt]
+    estimate_parasitics -global_routing
+    write_guides [file join $::env(RESULTS_DIR) route.guide]
+    puts "grt_slew: after the timing repair, $before pins over the slew limit on the estimate; $added cells for slew and $hold_added for hold; [sta::max_slew_violation_count] pins over it now"
+}
+
 # What is left at the end of the stage
 proc report_slew_left {} {
     estimate_parasitics -global_routing
