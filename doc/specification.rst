@@ -1017,7 +1017,9 @@ global route    the repaired clock tree; its repair keeps a 10% slew margin,
                 buffer entries 10 ps more, set as minimum delays for this
                 stage's repair only, because those classes lost up to 20 and
                 14 ps of hold from global route to sign-off (run e20) and
-                their scan paths did not; it keeps the
+                their scan paths did not; the slew that the timing repair
+                leaves is repaired after it, and hold again, under those
+                budgets; it keeps the
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
 detailed route  a global route without overflow; at most 30 passes, then the

@@ -190,6 +190,12 @@ p34    85f695f  new global route  -         -          -12.7   -         -      
                 of probe p33's                        ps
                 database, slew                        at FF
                 and hold read
+p35    864f7d5  global route     -16.6     -          +10.0   0         -      -           -
+                probe, slew                           ps
+                left by the
+                timing repair
+                repaired, hold
+                again
 r24    85f695f  detailed route   -         -          -       0         -      -           -
                 from probe
                 p33's global
@@ -255,8 +261,9 @@ Records:
   M6 and M7 (``r22_data_path_budgets.rst``)
 - r23: the raised macros routed (commit 66adff7), with probe p31, the
   estimate of run r22's slew misses, probes p32 and p33, a slew margin for
-  long nets at global route and the clock on M6 and M7, probe p34, and
-  the start of run r24 (``r23_raised_macros.rst``)
+  long nets at global route and the clock on M6 and M7, probe p34, probe
+  p35, the slew left by the timing repair, and the start of run r24
+  (``r23_raised_macros.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -288,5 +295,7 @@ r23    2,873        130           raised macros (probe p30's global
                                   route)
 p33    2,873        1,430         long-net slew margin before the
                                   timing repair, clock on M6 and M7
+p35    2,873        1,468         as p33, and 38 more after the
+                                  slew left by the timing repair
 =====  ===========  ============  =====================================
 

@@ -189,6 +189,32 @@ on M6 and M7, where probe p33's global route kept that branch at run r22's
 length, and gives the long nets the slew margin that their extraction
 needs; run r24 routes it.
 
+Probe p35: the slew left by the timing repair
+---------------------------------------------
+
+Probe p35 is ``make grt`` of commit 864f7d5 from probe p33's clock tree,
+four threads, beside run r24's detailed route. At the start of
+``flow/grt_post.tcl``, while the stage's hold budgets still stand, it
+repairs the pins that the flow's timing repair and legalisation left over
+the slew limit, with the flow's 10% margin, legalises and routes the
+changed nets, repairs hold again, legalises and routes again, and writes
+the guides again::
+
+    [INFO RSZ-0038] Inserted 66 buffers in 34 nets.
+    [INFO RSZ-0046] Found 39 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    grt_slew: after the timing repair, 49 pins over the slew limit on the estimate; 66 cells for slew and 38 for hold; 3 pins over it now
+    grt_slew: at the end of the stage, 3 pins over the slew limit on the estimate
+    grt_slew: worst setup slack -16.6 ps, worst hold slack 10.0 ps
+
+Up to the new step its figures equal probe p33's (858 long-net buffers,
+905 endpoints under the hold target, 1,430 hold buffers). The step took
+about 5 minutes; the stage 84 minutes. Setup is unchanged at -16.6 ps,
+and hold at the end, with the budgets off, is +10.0 ps against probe
+p33's -2.0 ps. The first global route ended without overflow. Probe p35's
+databases are kept for a detailed route; commit 864f7d5 carries the step,
+so run r24 (commit 85f695f) does not have it.
+
 What is next
 ------------
 
@@ -198,7 +224,8 @@ window's branch and the port registers inside their budgets after
 routing, and how many slew pins the long-net margin leaves. The slew that
 the flow's timing repair leaves at the end of global route (49 pins on
 probe p33's estimate) needs its own repair before detailed route, under
-the stage's hold budgets. The macros' skew at SS (103.4 ps in run r23)
+the stage's hold budgets; commit 864f7d5 does that (probe p35: 49 to 3
+pins on the estimate) and is not yet routed. The macros' skew at SS (103.4 ps in run r23)
 needs a few ps more from the balancing. The two router markers of runs
 r20 to r23 sit on M2 at column B's west pin edge (x 91.36 um) and need a
 pin-access fix there.
