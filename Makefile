@@ -179,6 +179,7 @@ test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/unbuffered_input/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/cell_in_pin_keepout/run.sh $(MAKE) BUILD=$(BUILD)
+	CHECK_ODB=$(CHECK_ODB) tests/cases/bank_edge_off_track/run.sh $(MAKE) BUILD=$(BUILD)
 
 # Four-state simulation
 # No control output may be unknown after reset. The case removes a reset and

@@ -677,6 +677,16 @@ wide beyond the halo keeps cells off each of those ten edges, and the rows
 under it are cut before the tap cells go in (``flow/tapcell.tcl``). Column
 C's pin edges face the east region, which is not crowded there, and have no
 keep-out.
+
+The banks cover M1 to M4, and their pins lie on M4 at the edge. The last M3
+track outside a pin edge must be either closer than 27 nm to it, so that no
+M3 wire fits, or at least 32 nm away, so that the M2 end of a VIA23 on it
+(14 nm beyond the track) keeps the 18 nm M2 spacing to the bank. Column B's
+west edge lay 27 nm from its track, and every M2 spacing marker at a pin edge
+in runs r20 to r23 sat there, so ``flow/macros.tcl`` moves a column one site
+east when its edge falls in that range. Column B's west edge is then 9 nm
+from its track, and the east edges of columns A and C 5 nm from theirs. The
+floorplan check holds every bank to the rule.
 ``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
 ratio, and ``flow/outline.tcl`` derives the core and die from them. The placed
 utilisation of this outline is 54.3% (run r05).

@@ -153,6 +153,37 @@ section macros {
     }
     report [expr {$overlaps == 0}] "macro overlaps" "$overlaps pairs"
 
+    # Pin edges against the M3 tracks
+    # The last M3 track outside a bank's pin edge must be either too close
+    # for an M3 wire or far enough for the M2 end of a VIA23 on it.
+    set m2 [$tech findLayer M2]
+    set m3 [$tech findLayer M3]
+    set m3_tracks [[$block findTrackGrid $m3] getGridX]
+    set track_origin [lindex $m3_tracks 0]
+    set track_step [expr {[lindex $m3_tracks 1] - $track_origin}]
+    set via_reach ""
+    foreach box [[$tech findVia VIA23] getBoxes] {
+        if {[$box getTechLayer] eq $m2} { set via_reach [$box xMax] }
+    }
+    set wire_room [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
+    set via_room [expr {$via_reach + [$m2 getSpacing]}]
+    set crowded {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$macro getOrient] eq "MY"} {
+            set gap [expr {($track_origin - [$box xMax]) % $track_step}]
+        } else {
+            set gap [expr {([$box xMin] - $track_origin) % $track_step}]
+        }
+        if {$gap >= $wire_room && $gap < $via_room} {
+            lappend crowded [format "%s (%.0f nm)" [$macro getName] [expr {1000.0 * [um $gap]}]]
+        }
+    }
+    report [expr {[llength $macros] == 14 && [llength $crowded] == 0}] "pin edge tracks" \
+        [format "%d of %d pin edges with an M3 track %.0f to %.0f nm outside them%s" [llength $crowded] [llength $macros] \
+            [expr {1000.0 * [um $wire_room]}] [expr {1000.0 * [um $via_room]}] \
+            [expr {[llength $crowded] ? ": [join $crowded {, }]" : ""}]]
+
     # Column C gap at mid height
     set heights [lsort -real [lmap key {5,even 5,odd 6,even 6,odd} { um [[[dict get $banks $key] getBBox] yMin] }]]
     set macro_height [um [[[dict get $banks 5,even] getMaster] getHeight]]
