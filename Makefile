@@ -38,7 +38,7 @@ GLOBAL_PLACE_INPUTS = flow/place.mk flow/port_registers.tcl flow/place_post.tcl 
 PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gated_leaves.tcl flow/cts_balance.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_slew.tcl scripts/grt_snapshot.tcl
-ROUTE_INPUTS = flow/route.mk
+ROUTE_INPUTS = flow/route.mk flow/drt_pre.tcl
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 
 .PHONY: all tech synth floorplan global_place place cts grt route eco final check test-check \
@@ -166,10 +166,12 @@ flow/pin_order.txt: flow/pin_order.py
 # Floorplan and scan check on the placed database
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_PIN_ORDER ?= flow/pin_order.txt
+# A routed database must hold the M3 blockages of the detailed route stage
+CHECK_ROUTED ?= 0
 check:
 	@test -f "$(CHECK_ODB)" || { echo "check: no placed database at $(CHECK_ODB)"; exit 1; }
 	CHECK_ODB=$(CHECK_ODB) PIN_ORDER_FILE=$(CHECK_PIN_ORDER) TECH_VT_FILE=$(TECH)/vt.tcl \
-	FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	FLOW_CONFIG=flow/config.mk SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) CHECK_ROUTED=$(CHECK_ROUTED) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 # The check must fail on a pin order with two east pins swapped, on a placed
@@ -179,7 +181,6 @@ test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/unbuffered_input/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/cell_in_pin_keepout/run.sh $(MAKE) BUILD=$(BUILD)
-	CHECK_ODB=$(CHECK_ODB) tests/cases/bank_edge_off_track/run.sh $(MAKE) BUILD=$(BUILD)
 
 # Four-state simulation
 # No control output may be unknown after reset. The case removes a reset and
@@ -208,10 +209,12 @@ SNAPSHOT := $(WORK)/grt_snapshot
 # "Clocking" from the hold budget
 CLOCK_SKEW_BOUND ?= 100
 check-final:
-	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL_ODB)
-# The check must fail on a final database with a signal net moved onto M8
+	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL_ODB) CHECK_ROUTED=1
+# The check must fail on a final database with a signal net moved onto M8,
+# and on one without the M3 blockages beside the pin edges
 test-check-final:
 	FINAL_ODB=$(FINAL_ODB) tests/cases/signal_above_m7/run.sh $(MAKE) BUILD=$(BUILD)
+	FINAL_ODB=$(FINAL_ODB) tests/cases/pin_track_unblocked/run.sh $(MAKE) BUILD=$(BUILD)
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB)
 rc-correlation:

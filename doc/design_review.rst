@@ -263,14 +263,14 @@ added here.
      - Columns A and B stacked around one 42.5 um crossing gap; the gather
        logic in channel AB found as the main load; a 2 um keep-out beside
        the ten bank pin edges in channel AB, held by the floorplan check;
-       column B one site east, so that no VIA23 fits on the last M3 track
-       outside its pin edge (commit 3d3e2de).
+       an M3 blockage at detailed route over the last M3 track outside
+       column B's pin edges, where a VIA23 misses M2 spacing to the bank.
      - run r20: 23 markers after 24 passes in 2 h 20 min, all at the
        banks' pin access in channel AB; floorplan check (pin edges) and its
        case cell_in_pin_keepout; run r21 with the keep-out: 3 markers after
        30 passes in 2 h 16 min, all on column B's west pin edge; run r22:
        2 markers after 30 passes in 2 h 12 min, no LVS short; floorplan
-       check (pin edge tracks) and its case bank_edge_off_track (open)
+       check (pin edge tracks) and its case pin_track_unblocked (open)
    * - V5
      - IR drop 3.76% on VDD north of column C's gap.
      - high

@@ -678,15 +678,17 @@ under it are cut before the tap cells go in (``flow/tapcell.tcl``). Column
 C's pin edges face the east region, which is not crowded there, and have no
 keep-out.
 
-The banks cover M1 to M4, and their pins lie on M4 at the edge. The last M3
-track outside a pin edge must be either closer than 27 nm to it, so that no
-M3 wire fits, or at least 32 nm away, so that the M2 end of a VIA23 on it
-(14 nm beyond the track) keeps the 18 nm M2 spacing to the bank. Column B's
-west edge lay 27 nm from its track, and every M2 spacing marker at a pin edge
-in runs r20 to r23 sat there, so ``flow/macros.tcl`` moves a column one site
-east when its edge falls in that range. Column B's west edge is then 9 nm
-from its track, and the east edges of columns A and C 5 nm from theirs. The
-floorplan check holds every bank to the rule.
+The banks cover M1 to M4, and their pins lie on M4 at the edge. Where the
+last M3 track outside a pin edge is 27 to 32 nm from it, an M3 wire fits on
+that track but the M2 end of a VIA23 on it (14 nm beyond the track) misses
+the 18 nm M2 spacing to the bank. Column B's west edge lies 27 nm from its
+track, and every M2 spacing marker at a pin edge in runs r20 to r23 sat
+there. Before detailed route, ``flow/drt_pre.tcl`` puts an M3 blockage over
+that track beside each such edge, from the track's far side to the bank.
+The east edges of columns A and C lie 5 nm from their tracks, which the
+router cannot use, and need none. The blockage is added at that stage and
+not in the floorplan, because placement moved far with a 54 nm shift of
+column B (run r25). The floorplan check holds a routed database to it.
 ``flow/floorplan.mk`` holds the cell area, the utilisation and the aspect
 ratio, and ``flow/outline.tcl`` derives the core and die from them. The placed
 utilisation of this outline is 54.3% (run r05).

@@ -43,50 +43,6 @@ set height [expr {double([$master getHeight]) / $dbu}]
 set column_a [expr {$core_x + $site * round($strip_width / $site)}]
 set column_b [expr {$column_a + $site * round(($width + $channel_width) / $site)}]
 set column_c [expr {$column_b + $site * round(($width + $back_gap) / $site)}]
-
-# Keep VIA23 off the pin edges
-# The banks' pins lie on M4 at one edge, and the bank covers M1 to M4. Where
-# the last M3 track outside that edge has room for an M3 wire but not for
-# the M2 end of a VIA23 on it, the router drops vias there that miss M2
-# spacing to the bank: column B's west edge lay 27 nm from its track, and it
-# held every M2 marker at a pin edge in runs r20 to r23. Such a column moves
-# one site east, which brings that track too close to the edge to be used,
-# as it is at columns A and C.
-set tech [ord::get_db_tech]
-set m2 [$tech findLayer M2]
-set m3 [$tech findLayer M3]
-set m3_tracks [[$block findTrackGrid $m3] getGridX]
-set track_origin [lindex $m3_tracks 0]
-set track_step [expr {[lindex $m3_tracks 1] - $track_origin}]
-foreach box [[$tech findVia VIA23] getBoxes] {
-    if {[$box getTechLayer] eq $m2} { set via_reach [$box xMax] }
-}
-set wire_room [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
-set via_room [expr {$via_reach + [$m2 getSpacing]}]
-proc track_gap {edge side} {
-    upvar dbu dbu track_origin origin track_step step
-    set edge [expr {round($edge * $dbu)}]
-    if {$side eq "west"} {
-        return [expr {($edge - $origin) % $step}]
-    }
-    return [expr {($origin - $edge) % $step}]
-}
-foreach {column side} {column_a east column_b west column_c east} {
-    set edge [expr {$side eq "west" ? [set $column] : [set $column] + $width}]
-    set gap [track_gap $edge $side]
-    if {$gap >= $wire_room && $gap < $via_room} {
-        set $column [expr {[set $column] + $site}]
-        if {$column eq "column_a"} {
-            set column_b [expr {$column_b + $site}]
-            set column_c [expr {$column_c + $site}]
-        } elseif {$column eq "column_b"} {
-            set column_c [expr {$column_c + $site}]
-        }
-        set edge [expr {$edge + $site}]
-        puts [format "macros: %s moved one site east, pin edge %d nm from an M3 track (was %d nm)" \
-            $column [expr {round([track_gap $edge $side] * 1000.0 / $dbu)}] [expr {round($gap * 1000.0 / $dbu)}]]
-    }
-}
 set pitch [expr {$row_grid * ceil(($height + 2 * $halo) / $row_grid)}]
 set top [expr {$core_y + $row_grid * floor(($core_height - $height) / $row_grid)}]
 

@@ -26,3 +26,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # three passes, which took 1 to 10 minutes each, so it has six more; it stops
 # sooner when no marker is left.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# M3 blockages beside the banks' pin edges
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl

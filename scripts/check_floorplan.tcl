@@ -154,8 +154,11 @@ section macros {
     report [expr {$overlaps == 0}] "macro overlaps" "$overlaps pairs"
 
     # Pin edges against the M3 tracks
-    # The last M3 track outside a bank's pin edge must be either too close
-    # for an M3 wire or far enough for the M2 end of a VIA23 on it.
+    # Where the last M3 track outside a bank's pin edge has room for an M3
+    # wire but not for the M2 end of a VIA23, detailed route must find it
+    # blocked on M3 (flow/drt_pre.tcl). Before detailed route the edges are
+    # only listed.
+    set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
     set m2 [$tech findLayer M2]
     set m3 [$tech findLayer M3]
     set m3_tracks [[$block findTrackGrid $m3] getGridX]
@@ -165,24 +168,48 @@ section macros {
     foreach box [[$tech findVia VIA23] getBoxes] {
         if {[$box getTechLayer] eq $m2} { set via_reach [$box xMax] }
     }
-    set wire_room [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
+    set half_width [expr {[$m3 getWidth] / 2}]
+    set wire_room [expr {$half_width + [$m3 getSpacing]}]
     set via_room [expr {$via_reach + [$m2 getSpacing]}]
-    set crowded {}
+    set m3_blocks {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $m3} { lappend m3_blocks $box }
+    }
+    set crowded 0
+    set open {}
     foreach macro $macros {
         set box [$macro getBBox]
         if {[$macro getOrient] eq "MY"} {
             set gap [expr {($track_origin - [$box xMax]) % $track_step}]
+            set x1 [$box xMax]
+            set x2 [expr {[$box xMax] + $gap + $half_width}]
         } else {
             set gap [expr {([$box xMin] - $track_origin) % $track_step}]
+            set x1 [expr {[$box xMin] - $gap - $half_width}]
+            set x2 [$box xMin]
         }
-        if {$gap >= $wire_room && $gap < $via_room} {
-            lappend crowded [format "%s (%.0f nm)" [$macro getName] [expr {1000.0 * [um $gap]}]]
+        if {$gap < $wire_room || $gap >= $via_room} continue
+        incr crowded
+        set covered 0
+        foreach area $m3_blocks {
+            if {[$area xMin] <= $x1 && [$area xMax] >= $x2 && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+                set covered 1
+                break
+            }
         }
+        if {!$covered} { lappend open [format "%s (%.0f nm)" [$macro getName] [expr {1000.0 * [um $gap]}]] }
     }
-    report [expr {[llength $macros] == 14 && [llength $crowded] == 0}] "pin edge tracks" \
-        [format "%d of %d pin edges with an M3 track %.0f to %.0f nm outside them%s" [llength $crowded] [llength $macros] \
-            [expr {1000.0 * [um $wire_room]}] [expr {1000.0 * [um $via_room]}] \
-            [expr {[llength $crowded] ? ": [join $crowded {, }]" : ""}]]
+    set range [format "an M3 track %.0f to %.0f nm outside" [expr {1000.0 * [um $wire_room]}] [expr {1000.0 * [um $via_room]}]]
+    if {$routed} {
+        report [expr {[llength $macros] == 14 && [llength $open] == 0}] "pin edge tracks" \
+            [format "%d of %d pin edges with %s, %d of them not blocked on M3%s" $crowded [llength $macros] $range \
+                [llength $open] [expr {[llength $open] ? ": [join $open {, }]" : ""}]]
+    } else {
+        report [expr {[llength $macros] == 14}] "pin edge tracks" \
+            [format "%d of %d pin edges with %s, to be blocked on M3 at detailed route (not checked before it)" \
+                $crowded [llength $macros] $range]
+    }
 
     # Column C gap at mid height
     set heights [lsort -real [lmap key {5,even 5,odd 6,even 6,odd} { um [[[dict get $banks $key] getBBox] yMin] }]]
