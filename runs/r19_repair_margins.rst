@@ -83,16 +83,16 @@ flip-flops still sat 61 ps short of the target::
     cts_balance: round 4, 13 groups raised and 0 taken back, flip-flops now 480.0 to 574.8 ps
     cts_balance: round 5, 3 groups raised and 0 taken back, flip-flops now 497.9 to 574.8 ps
 
-=============================  ==========  ==========
-Figure at the clock tree       run r19     probe p22
-=============================  ==========  ==========
-flip-flops, earliest to latest 456.1 to    497.9 to
-(placement estimate, SS)       574.8 ps    574.8 ps
-balancing buffers              580         596
-hold cells                     2,910       2,823
-setup                          -129.6 ps   -129.6 ps
-hold                           +8.9 ps     +8.4 ps
-=============================  ==========  ==========
+==============================  ==========  ==========
+Figure at the clock tree        run r19     probe p22
+==============================  ==========  ==========
+flip-flops, earliest to latest  456.1 to    497.9 to
+(placement estimate, SS)        574.8 ps    574.8 ps
+balancing buffers               580         596
+hold cells                      2,910       2,823
+setup                           -129.6 ps   -129.6 ps
+hold                            +8.9 ps     +8.4 ps
+==============================  ==========  ==========
 
 The change is taken into the flow (commit 3c7a1c6). Its effect on the skew
 after route is not yet measured, since no detailed route has run with it.

@@ -1,5 +1,5 @@
 r22 Hold budgets on the data paths, launch flip-flops in the hold swaps
-======================================================================
+=======================================================================
 
 This record holds run e22, the routed ECO of commit 566215c on run r21's
 routed database, probe p26, a first global route of run r21's clock tree
