@@ -1034,7 +1034,10 @@ global route    the repaired clock tree; its repair keeps a 10% slew margin,
                 budgets; it keeps the
                 snapshot of wire and slack estimates that the correlation and
                 stage-margin checks compare with
-detailed route  a global route without overflow; at most 30 passes, then the
+detailed route  a global route without overflow; an M3 blockage over the
+                last M3 track outside any macro pin edge that lies 27 to
+                32 nm from it (``flow/drt_pre.tcl``, which finds the edges
+                from the tracks and VIA23); at most 30 passes, then the
                 routed ECO on the extracted wires, which swaps Vt flavours
                 for setup, hold (the launching flip-flop too) and slew
                 without moving a pin, and reads the

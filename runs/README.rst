@@ -186,10 +186,11 @@ p33    85f695f  global route     -16.6     -          -2.0    0         -      -
                 timing repair,
                 clock on M6 and
                 M7
-p34    85f695f  new global route  -         -          -12.7   -         -      -           -
-                of probe p33's                        ps
-                database, slew                        at FF
-                and hold read
+p34    85f695f  new global       -         -          -12.7   -         -      -           -
+                route of probe                        ps
+                p33's database,                       at FF
+                slew and hold
+                read
 p35    864f7d5  global route     -16.6     -          +10.0   0         -      -           -
                 probe, slew                           ps
                 left by the
@@ -199,8 +200,25 @@ p35    864f7d5  global route     -16.6     -          +10.0   0         -      -
 r24    85f695f  detailed route   -         -          -       0         -      -           -
                 from probe
                 p33's global
-                route, running
-                at landing
+                route, lost
+                with the build
+                machine, no
+                figures
+r25    3d3e2de  global route,    -236.0    -          +10.0   0         -      79,659      -
+                whole make                            ps                         routed
+                signoff                                                          globally
+                stopped, column
+                B one site east
+p36    59d59fb  global route     -16.6     -          +10.0   0         -      79,539      -
+                probe, column                         ps                         routed
+                B in place (the                                                  globally
+                placement and
+                global route of
+                7f82de5)
+p37    9923ccd  placement        -         -          -       -         -      -           -
+                probe, timing
+                net weight 5,
+                stopped
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -264,6 +282,10 @@ Records:
   long nets at global route and the clock on M6 and M7, probe p34, probe
   p35, the slew left by the timing repair, and the start of run r24
   (``r23_raised_macros.rst``)
+- r25: column B moved one site against the M3 track beside its pin edge,
+  stopped after global route, with probe p36, the same netlist with column
+  B in place, and probe p37, a timing weight in global placement
+  (``r25_column_b_shift.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -297,5 +319,8 @@ p33    2,873        1,430         long-net slew margin before the
                                   timing repair, clock on M6 and M7
 p35    2,873        1,468         as p33, and 38 more after the
                                   slew left by the timing repair
+r25    2,939        2,097         column B one site east
+p36    2,873        1,468         commit 59d59fb on the new build
+                                  machine
 =====  ===========  ============  =====================================
 
