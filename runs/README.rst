@@ -219,6 +219,11 @@ p37    9923ccd  placement        -         -          -       -         -      -
                 probe, timing
                 net weight 5,
                 stopped
+p38    7f82de5  detailed route   -         -          -       0         -      -           -
+                probe on p36's
+                global route,
+                stopped in its
+                first pass
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -284,7 +289,8 @@ Records:
   (``r23_raised_macros.rst``)
 - r25: column B moved one site against the M3 track beside its pin edge,
   stopped after global route, with probe p36, the same netlist with column
-  B in place, and probe p37, a timing weight in global placement
+  B in place, probe p37, a timing weight in global placement, and probe
+  p38, the first detailed route pass with the M3 blockages
   (``r25_column_b_shift.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):

@@ -3,8 +3,9 @@ r25 Column B moved one site, and the M3 track beside its pin edge
 
 This record holds run r25, a whole ``make signoff`` of commit 3d3e2de
 (column B moved one site east) stopped after global route, probe p36, the
-same netlist placed with column B where runs r20 to r23 had it, and probe
-p37, a stronger timing weight in global placement. Four threads in each
+same netlist placed with column B where runs r20 to r23 had it, probe
+p37, a stronger timing weight in global placement, and probe p38, the
+first pass of detailed route with the M3 blockages of commit 7f82de5. Four threads in each
 tool, as the Makefile pins them.
 
 The build machine was replaced before this session, and every build
@@ -138,6 +139,21 @@ and its case ``pin_track_unblocked`` takes them out of a copy and must
 fail; on a copy of probe p36's placement with the blockages added, the
 check passed and the case failed as it must. No detailed route has run
 with them.
+
+Probe p38: the blockages in the flow
+------------------------------------
+
+Probe p38 ran the flow's detailed route step of commit 7f82de5 on probe
+p36's global route, eight threads, limited to one pass. The hook ran
+inside the step and the router read the design with the blockages::
+
+    source /work/main/flow/drt_pre.tcl
+    drt_pre: M3 blocked on the last track outside 5 bank pin edges
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 70% with 24755 violations.
+
+It was stopped at 70% of that first pass, so it shows only that the step
+runs; its violations are a first pass's and judge nothing.
 
 What was not run
 ----------------
