@@ -5,6 +5,7 @@
     "rtl/arbiter.sv",
     "rtl/bus_scheduler.sv",
     "rtl/byte_select.sv",
+    "rtl/check_enable.sv",
     "rtl/carronade_ta.sv",
     "rtl/clock_gate.sv",
     "rtl/gather.sv",

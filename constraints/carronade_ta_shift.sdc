@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 38 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Scan enable
-# Hold scan_en high, since this mode only shifts.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the input delays below time the scan
+# flip-flops' SE pins and the clock gates' test enables against scan_clk with
+# this mode's 5 ns budget. Functional mode holds it at 0.
 
 # Neighbour's driver and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -93,10 +93,10 @@ set_propagated_clock [all_clocks]
 
 # Drop the setup check from scan_en
 # The flow leaves scan_en free so that shift paths get hold repair at the core
-# clock. The pin changes only in shift mode, where the scan clock gives it 5 ns,
-# and the clock gates' test-enable pins are clocked at the root of their
-# branch, so a 625 ps budget at the core clock would only make repair size
-# those wires for a period that never applies to them.
+# clock. The pin changes only in shift mode, whose sign-off times it against
+# scan_clk with a 5 ns budget (constraints/carronade_ta_shift.sdc); functional
+# mode holds it at 0. A 625 ps budget at the core clock would only make repair
+# size the scan-enable wires for a period that never applies to them.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 

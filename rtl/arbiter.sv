@@ -4,6 +4,7 @@ module arbiter
   import carronade_ta_pkg::*;
 (
   input  logic                clk,
+  input  logic                checks_on,
   input  logic                enqueue,
   input  logic [3:0]          enqueue_entry,
   input  logic [13:0]         queue_valid,
@@ -138,8 +139,10 @@ module arbiter
   end
 
   // At most one grant per clock
-  always_comb begin
-    assert ((grant & (grant - 7'd1)) == '0);
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ((grant & (grant - 7'd1)) == '0);
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module bus_scheduler #(
   parameter int TAG_BITS = 8
 ) (
   input  logic                           clk,
+  input  logic                           checks_on,
   input  logic                           rst_n,
   input  logic                           core_reset,
   input  logic [13:0]                    blocked,
@@ -143,7 +144,7 @@ module bus_scheduler #(
 
   // One write per clock on the bus and none beside its own read half
   always_ff @(posedge clk) begin
-    if (rst_n && !core_reset) begin
+    if (checks_on && rst_n && !core_reset) begin
       assert ((write_target & (write_target - 14'd1)) == '0);
       assert ((write_target & read_target) == '0);
     end

@@ -36,6 +36,12 @@ module carronade_ta
   input  logic [255:0] mr_data
 );
 
+  // Refuse every width but 32 bytes, because the source sequencer makes one
+  // crossbar pass per beat and only a 32-byte pass fills the beat
+  if (GATHER_BYTES != 32) begin : g_gather_bytes_refused
+    $error("GATHER_BYTES = %0d is not built, only 32 is", GATHER_BYTES);
+  end
+
   logic                 port_reset;
   logic                 core_reset;
 
@@ -156,11 +162,20 @@ module carronade_ta
   logic [2:0]           send_retire_thread;
   logic [1:0]           send_retire_slot;
 
+  logic                 checks_on;
+
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
   // Assertions also wait for rst_n, because the state before the first
-  // reset is random
+  // reset is random, and hold off from shift mode until the reset after it
+  check_enable u_check_enable (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (checks_on)
+  );
+
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -171,6 +186,7 @@ module carronade_ta
   // West edge
   intake u_intake (
     .clk           (clk),
+    .checks_on     (checks_on),
     .scan_en       (scan_en),
     .rst_n         (rst_n),
     .port_reset    (port_reset),
@@ -191,6 +207,7 @@ module carronade_ta
 
   scoreboard u_scoreboard (
     .clk                (clk),
+    .checks_on          (checks_on),
     .rst_n              (rst_n),
     .core_reset         (core_reset),
     .enqueue            (enqueue),
@@ -219,6 +236,7 @@ module carronade_ta
 
   arbiter u_arbiter (
     .clk           (clk),
+    .checks_on     (checks_on),
     .enqueue       (enqueue),
     .enqueue_entry (enqueue_entry),
     .queue_valid   (queue_valid),
@@ -326,6 +344,7 @@ module carronade_ta
     .GATHER_BYTES (GATHER_BYTES)
   ) u_operand (
     .clk         (clk),
+    .checks_on   (checks_on),
     .scan_en     (scan_en),
     .rst_n       (rst_n),
     .port_reset  (port_reset),
@@ -393,6 +412,7 @@ module carronade_ta
     .TAG_BITS (8)
   ) u_wb_buffer (
     .clk            (clk),
+    .checks_on      (checks_on),
     .scan_en        (scan_en),
     .rst_n          (rst_n),
     .core_reset     (core_reset),
@@ -424,6 +444,7 @@ module carronade_ta
     .TAG_BITS (5)
   ) u_mr_buffer (
     .clk            (clk),
+    .checks_on      (checks_on),
     .scan_en        (scan_en),
     .rst_n          (rst_n),
     .core_reset     (core_reset),
@@ -452,6 +473,7 @@ module carronade_ta
 
   write_scheduler u_scheduler (
     .clk                (clk),
+    .checks_on          (checks_on),
     .rst_n              (rst_n),
     .core_reset         (core_reset),
     .wb_valid           (wb_entry_valid),

@@ -4,6 +4,7 @@ module intake
   import carronade_ta_pkg::*;
 (
   input  logic                clk,
+  input  logic                checks_on,
   input  logic                scan_en,
   input  logic                rst_n,
   input  logic                port_reset,
@@ -197,7 +198,7 @@ module intake
 
   // A word is never accepted while the spill register is full
   always_ff @(posedge clk) begin
-    if (rst_n && !port_reset) begin
+    if (checks_on && rst_n && !port_reset) begin
       assert (!(accept && spill_valid));
     end
   end

@@ -6,6 +6,7 @@ module operand_out
   parameter int GATHER_BYTES = 32
 ) (
   input  logic                       clk,
+  input  logic                       checks_on,
   input  logic                       scan_en,
   input  logic                       rst_n,
   input  logic                       port_reset,
@@ -79,7 +80,7 @@ module operand_out
 
   // A beat always finds its reserved credit
   always_ff @(posedge clk) begin
-    if (rst_n && !port_reset) begin
+    if (checks_on && rst_n && !port_reset) begin
       assert (!beat_valid || (held != 4'd0));
       assert (credits <= held);
     end

@@ -4,6 +4,7 @@ module scoreboard
   import carronade_ta_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   checks_on,
   input  logic                   rst_n,
   input  logic                   core_reset,
   input  logic                   enqueue,
@@ -285,11 +286,11 @@ module scoreboard
 
   // Returns only come for busy slots
   always_ff @(posedge clk) begin
-    if (rst_n && !core_reset && send_retire) begin
+    if (checks_on && rst_n && !core_reset && send_retire) begin
       assert (slot_valid[send_retire_thread][send_retire_slot]);
       assert (slot_remaining[send_retire_thread][send_retire_slot] != 3'd0);
     end
-    if (rst_n && !core_reset) begin
+    if (checks_on && rst_n && !core_reset) begin
       assert ((alu_retire & ~alu_valid) == '0);
     end
   end

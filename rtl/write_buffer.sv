@@ -5,6 +5,7 @@ module write_buffer #(
   parameter int TAG_BITS = 8
 ) (
   input  logic                        clk,
+  input  logic                        checks_on,
   input  logic                        scan_en,
   input  logic                        rst_n,
   input  logic                        core_reset,
@@ -70,7 +71,7 @@ module write_buffer #(
 
   // The slot count keeps one entry free for every captured write
   always_ff @(posedge clk) begin
-    if (rst_n && !core_reset) begin
+    if (checks_on && rst_n && !core_reset) begin
       assert (!push || push_taken || !(&entry_valid));
       assert ((release_entry & ~entry_valid) == '0);
     end

@@ -2,6 +2,7 @@
 
 module write_scheduler (
   input  logic                   clk,
+  input  logic                   checks_on,
   input  logic                   rst_n,
   input  logic                   core_reset,
   input  logic [7:0]             wb_valid,
@@ -79,6 +80,7 @@ module write_scheduler (
     .TAG_BITS (8)
   ) u_wb_bus (
     .clk            (clk),
+    .checks_on      (checks_on),
     .rst_n          (rst_n),
     .core_reset     (core_reset),
     .blocked        (half_busy),
@@ -118,6 +120,7 @@ module write_scheduler (
     .TAG_BITS (5)
   ) u_mr_bus (
     .clk            (clk),
+    .checks_on      (checks_on),
     .rst_n          (rst_n),
     .core_reset     (core_reset),
     .blocked        (half_busy | wb_wanted),
@@ -161,7 +164,7 @@ module write_scheduler (
 
   // One access per macro in every clock
   always_ff @(posedge clk) begin
-    if (rst_n && !core_reset) begin
+    if (checks_on && rst_n && !core_reset) begin
       assert (((wb_write_target | wb_read_target) & (mr_write_target | mr_read_target)) == '0);
     end
   end
