@@ -42,7 +42,7 @@ ROUTE_INPUTS = flow/route.mk flow/drt_pre.tcl
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 
 .PHONY: all tech synth floorplan global_place place cts grt route eco final check test-check \
-	four-state test-four-state scan-shift test-scan-shift handoff signoff own-checks \
+	four-state test-four-state test-gather-bytes scan-shift test-scan-shift handoff signoff own-checks \
 	check-final test-check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
 	test-stage-margin clock-report test-clock-report handoff-check test-handoff-check \
 	ir-placed pin_order ci function early picture clean eco-cells FORCE
@@ -190,6 +190,11 @@ four-state:
 test-four-state:
 	tests/cases/unreset_ready/run.sh
 
+# Refused gather width
+# Lint must pass at GATHER_BYTES = 32 and stop on the RTL's own error at 16.
+test-gather-bytes:
+	tests/cases/gather_bytes_refused/run.sh
+
 # Scan shift simulation through every chain of a database
 # The case cuts one chain in the netlist that the simulation wrote and must
 # fail.
@@ -334,6 +339,7 @@ ci:
 	$(MAKE) --no-print-directory early && \
 	$(MAKE) --no-print-directory four-state && \
 	$(MAKE) --no-print-directory test-four-state && \
+	$(MAKE) --no-print-directory test-gather-bytes && \
 	$(MAKE) --no-print-directory scan-shift && \
 	$(MAKE) --no-print-directory test-scan-shift; flow_status=$$?; \
 	wait $$function_pid; function_status=$$?; \
