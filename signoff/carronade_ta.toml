@@ -15,7 +15,7 @@ gds = "build/carronade_ta/results/asap7/carronade_ta/base/6_final.gds"
 name = "func"
 sdc = ["constraints/carronade_ta_func.sdc"]
 
-# Scan shift, scan_en held high
+# Scan shift, scan_en left free and timed against scan_clk
 [[mode]]
 name = "shift"
 sdc = ["constraints/carronade_ta_shift.sdc"]
