@@ -70,9 +70,8 @@ Registers and threads
 Each thread has 128 registers of 256 bits (32 bytes), r0 to r127. Register
 numbers wrap, so r127 is followed by r0. Byte b of register r has the byte
 address 32r + b, taken modulo 4096. The register contents are not reset and
-survive a reset, except a register whose write was in flight when the reset
-began, which holds an undefined value. A register that has never been written
-reads an undefined value.
+survive a reset, except the registers whose writes section "Reset" names. A
+register that has never been written reads an undefined value.
 
 Intake word
 -----------
@@ -125,6 +124,9 @@ else is undefined, and a test generator must not produce it.
 - A source touches at most four registers, as defined below.
 - The width divides the channel count.
 
+Fields of a source beyond src_count, and dst_reg when dst_len is 0, are
+ignored, except that op_inst still carries dst_reg.
+
 Region gather
 ~~~~~~~~~~~~~
 
@@ -167,9 +169,10 @@ others  reserved      0
 
 After reset every thread is enabled at priority level 0.
 
-A configuration packet never enters a queue and needs no intake credit. It is
-applied in the clock after it is accepted, unless it clears the enable of a
-thread that still has an instruction in its queue. Such a packet waits until
+A configuration packet never enters a queue and needs no intake credit. A
+packet accepted at edge C decides the grants from C + 2 on, and a grant at
+C + 1 still uses the old enables and levels. A packet that clears the enable
+of a thread that still has an instruction in its queue waits instead until
 every instruction of that thread accepted before it has been granted, and is
 then applied whole. While it waits, in_ready is low.
 
@@ -229,14 +232,17 @@ The dispatcher starts with two intake credits for each thread after reset. It
 sends an instruction for thread t only while it holds a credit for t, and each
 instruction uses one. in_credit[t] is high for one clock each time an entry of
 thread t is freed, which happens when the instruction is granted or is
-discarded for a disabled thread. Several bits of in_credit can be high in one
-clock.
+discarded for a disabled thread. For a grant at edge G the pulse is sampled at
+G + 1. For an instruction accepted at edge A and discarded, it is sampled at
+A + 2 when no packet waits ahead of it. Several bits of in_credit can be high
+in one clock.
 
 in_ready is high except while the port reset is asserted and while a
-configuration packet waits. Because in_ready comes from a register, it falls
-one clock after the packet that makes it fall is accepted. A word accepted in
-that clock is held in a second link register and is processed after the
-waiting packet, so no accepted word is lost and stream order is kept.
+configuration packet waits. in_valid and in_data may change while in_ready is
+low. Because in_ready comes from a register, it falls one clock after the
+packet that makes it fall is accepted. A word accepted in that clock is held in
+a second link register and is processed after the waiting packet, so no
+accepted word is lost and stream order is kept.
 
 An instruction for a thread that holds no credit, an instruction for thread 7,
 or class 3 breaks the protocol, and the block's behaviour is then undefined.
@@ -255,12 +261,22 @@ they do not, no instruction is granted in that clock. A younger head that needs
 fewer credits or slots therefore never passes the selected one.
 
 An instruction has a hazard while any of its source ranges or its destination
-range overlaps, in its own thread, a register still to be returned to a send
-slot or still to be written by an outstanding ALU instruction. A destination
-range runs from dst_reg for dst_len registers, wrapping at r127. So every
-register has at most one outstanding writer, and no register is read while a
-write to it is pending. An instruction that enters its queue in the same clock
-as the entry that it depends on retires is not held by that entry.
+range overlaps, in its own thread, the response range of a send slot that
+still has registers to return, or a destination register of an ALU
+instruction that is still to be written. A destination range runs from
+dst_reg for dst_len registers, wrapping at r127. So every register has at most
+one outstanding writer, and no register is read while a write to it is
+pending. An instruction that enters its queue in the same clock as the entry
+that it depends on retires is not held by that entry.
+
+A write sampled at edge S is claimed in the clock that follows S when its
+macro and write bus are free, and otherwise later, by the claim order (see
+"Requests that meet"). A writeback slot is freed, and the hazard on its
+register ends, in the clock in which its write is claimed. A send slot is
+freed, and the hazard on its whole response range ends, in the clock in which
+the write of its last register is claimed. After a write sampled at S whose
+macro and bus are free, a grant at S + 2 can therefore take the slot or depend
+on the register.
 
 Latency
 ~~~~~~~
@@ -269,9 +285,10 @@ Cycle 1 is the clock in which an instruction is at the head of its queue with
 no hazard, enough credits and slots, and no bank conflict. With the unit
 otherwise idle, an instruction accepted at edge E is written into its queue at
 edge E + 1, so cycle 1 starts at edge E + 1. The issue latency of a beat is the
-number of the edge, counted from E + 1, at which the beat is sampled on the
-port. The specification requires at most 7 for the second beat and one more for
-each further beat.
+number of the edge at which the beat is sampled on the port, with edge E + 1
+counted as 0, so a second beat sampled at E + 7 has latency 6. The
+specification requires at most 7 for the second beat and one more for each
+further beat.
 
 ALU writeback
 -------------
@@ -295,8 +312,8 @@ sampled on the next edge is written one clock later than it would be otherwise
 and can meet its thread's read in the same way.
 
 A writeback slot is taken at the grant for each destination register and freed
-when that register's write reaches its macro. There are eight slots, and the
-block buffers eight writebacks, so no writeback is lost.
+when that register's write is claimed (see "Arbitration and issue"). There are
+eight slots, and the block buffers eight writebacks, so no writeback is lost.
 
 Message return
 --------------
@@ -306,9 +323,10 @@ The slot number goes out in op_inst.send_slot and comes back on mr_tag. The
 message unit returns exactly one beat for each response register, from dst_reg
 for dst_len registers, in any order. Each beat carries all the enabled dwords
 of its register, and a beat whose channels are all off has all dword enables
-clear. The slot is freed when its last register has been written. A send
-without response takes no slot and gets no return. Like writebacks, no return
-of a send is presented before the edge after its op_last beat is sampled.
+clear. The slot is freed when the write of its last register is claimed (see
+"Arbitration and issue"). A send without response takes no slot and gets no
+return. Like writebacks, no return of a send is presented before the edge after
+its op_last beat is sampled.
 
 mr_ready comes from a register and is low during the port reset and while the
 two-entry message-return buffer cannot take another beat.
@@ -370,8 +388,10 @@ Two writes on one write bus in one clock       Cannot happen. Each bus carries
                                                second waits.
 Writeback and message return to different      Both are written in the same
 macros in one clock                            clock, on their own buses.
-Read of a register with a write pending        Cannot happen. The reader waits
-                                               for the write (hazard rule).
+Read of a register with an ALU write pending,  Cannot happen. The reader waits
+or in the response range of a send slot that   until the write, or the slot's
+still has registers to return                  last write, is claimed (hazard
+                                               rule).
 Write to a register that a granted             Cannot happen within the
 instruction still has to read                  protocol. An earlier reader of
                                                the same thread has sent its
@@ -429,6 +449,10 @@ in_ready and mr_ready high        from edge R + 4
 first transfer accepted           at edge R + 5
 ================================  ==============================================
 
+A writeback or return sampled before F + 2 whose register has not been written
+leaves that register undefined, and those sampled from F + 2 to R + 3 write
+nothing.
+
 After reset, the queues, send slots, writeback slots and buffers are empty, the
 operand credit count is 12, every thread is enabled at priority level 0, and
 every output other than scan_out is low except in_ready and mr_ready, which
@@ -443,3 +467,7 @@ scan flip-flops form eight chains from scan_in[i] to scan_out[i]. The chains
 invert, because the scan flip-flop has only an inverted output. Until the
 chains are stitched in the layout, scan_out is held low. The order of flops in
 each chain is fixed by the layout and is listed in the build folder.
+
+scan_en may rise at any time. Shift mode leaves every register, the register
+files included, undefined, and rst_n must be asserted before functional mode
+resumes.

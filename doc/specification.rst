@@ -182,13 +182,14 @@ therefore has at most one outstanding writer, and no register is read while a
 write to it is pending.
 
 The heads are not compared against the scoreboard each clock, which would cost
-about 13,000 cells. Each queue entry instead holds one hazard bit for each
-send slot of its thread and each ALU entry. The bits are set when the entry is
+about 13,000 cells. Each queue entry instead holds one hazard bit for each send
+slot of its thread and each ALU entry. The bits are set when the entry is
 written into the queue, from the live scoreboard entries of its thread, and
 when a new scoreboard entry is made for its thread. They are cleared as the
-scoreboard entries retire. The bits that a grant sets are in place one clock
-after it, so in that clock the head of the same thread is compared directly
-against the destination just issued.
+scoreboard entries retire, in the clock in which an entry's last write is
+claimed. The bits that a grant sets are in place one clock after it, so in that
+clock the head of the same thread is compared directly against the destination
+just issued.
 
 Two same-clock cases need care:
 
@@ -242,9 +243,11 @@ ALU writeback has no ready. The pipe returns exactly one writeback for each
 destination register, with all dword enables clear when every channel is off.
 Such a writeback writes nothing and only frees its slot. A grant of an ALU
 instruction takes one writeback slot per destination register, and a slot is
-freed at the edge at which its write reaches the macro. There are eight slots
-and eight buffer entries, so no writeback can be lost. Because every ALU entry
-holds at least one slot, the eight ALU entries never run out before the slots.
+freed in the clock in which the write scheduler claims its write, so a grant
+two edges after the writeback is sampled can take it when its macro and bus are
+free. There are eight slots and eight buffer entries, so no writeback can be
+lost. Because every ALU entry holds at least one slot, the eight ALU entries
+never run out before the slots.
 
 Writeback buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,10 +335,10 @@ A send with response takes one send slot of its thread at the grant. The slot
 number goes out on op_inst and comes back on mr_tag. The message unit returns
 exactly one beat for each response register, with all dword enables clear when
 every channel is off. The slot counts the registers still to return and is
-freed when its last register has been written. A send without response takes
-no slot. Message return is held off by mr_ready, which comes from a register
-and is low while the two-entry message-return register cannot take another
-beat.
+freed in the clock in which the write of its last register is claimed. A send
+without response takes no slot. Message return is held off by mr_ready, which
+comes from a register and is low while the two-entry message-return register
+cannot take another beat.
 
 The pipe and the message unit present no writeback or return of an
 instruction before the edge after the one at which its op_last beat is
@@ -424,10 +427,10 @@ Let F be the first edge at which rst_n is sampled low and N the number of
 edges for which it stays low. The port reset then covers edges F + 2 to
 F + N + 3 and the core reset edges F + 3 to F + N + 2. One clock of core reset
 would clear the block itself, so the length is set by the traffic around it.
-The last beat that can leave before the port reset is sampled at F + 1, and
-its writebacks are sampled at most 8 edges later, by F + 9. The ports ignore
-them only if the port reset lasts until then, which needs N of at least 6.
-The minimum of 16 keeps ten more clocks for the dispatcher, the pipe and the
+The last beat that can leave before the port reset is sampled at F + 2, and
+its writebacks are sampled at most 8 edges later, by F + 10. The ports ignore
+them only if the port reset lasts until then, which needs N of at least 7.
+The minimum of 16 keeps nine more clocks for the dispatcher, the pipe and the
 message unit, which take the same rst_n through their own synchronisers and
 flush their pipelines.
 
@@ -879,7 +882,7 @@ Writeback slots
 
 A writeback slot is held from the grant that takes it to the grant that can
 take it again. With writebacks sampled at most 8 edges after op_last, that
-loop is 16 clocks for a full write:
+loop is 15 clocks for a full or partial write:
 
 ==================================================  ========  ===========
 Step                                                Clocks    Edge
@@ -887,15 +890,16 @@ Step                                                Clocks    Edge
 grant, slot taken                                             G
 op_last beat sampled                                5         G + 5
 writeback sampled, at most 8 edges later            8         G + 13
-claimed, then written into the macro, slot freed    2         G + 15
-grant that takes the freed slot                     1         G + 16
-total                                               16
+claimed, slot freed                                 1         G + 14
+grant that takes the freed slot                     1         G + 15
+total                                               15
 ==================================================  ========  ===========
 
 A two-source instruction with one destination is granted every two clocks,
 so eight grants take place within the loop, and eight slots keep the full
-rate. A writeback sampled later than 8 edges after op_last, or a partial write
-sampled 8 edges after it, lengthens the loop past 16 clocks.
+rate with one clock to spare. Each clock by which a writeback comes later, or
+waits for its macro or bus, adds one clock to the loop, and past 16 clocks
+the rate falls.
 
 Operand credits
 ~~~~~~~~~~~~~~~
