@@ -1061,24 +1061,26 @@ Carronade-TA interface, section "Reset".
 Port budgets
 ------------
 
-Every input is captured by a register next to its pin, and every output
-leaves a register next to its pin. The budget of a port is the time that the
-execution unit may take outside the block, counted from the mean clock arrival
-at the port registers.
+Every input other than scan_en is captured by a register next to its pin, and
+every output leaves a register next to its pin. scan_en fans out to the SE pin
+of every scan flip-flop and the test enable of every clock gate. The budget of
+a port is the time that the execution unit may take outside the block,
+counted from the mean clock arrival at the port registers.
 
-==================================  ==============  ==============================
-Ports                               Budget (max)    What you must meet
-==================================  ==============  ==============================
-``in_*``                            625 ps          inputs at the pin within
-                                                    625 ps, outputs captured within
-                                                    625 ps of leaving the pin
-``op_credit``                       440 ps          at the pin within 440 ps
-``op_*`` outputs                    440 ps          captured within 440 ps
-``wb_*``, ``mr_*`` inputs           500 ps          at the pin within 500 ps
-``mr_ready``                        500 ps          captured within 500 ps
-``scan_*`` (functional mode)        625 ps          as for ``in_*``
-every port (shift mode)             5 ns            half the shift period
-==================================  ==============  ==============================
+============================================  ==============  ===============================
+Ports                                         Budget (max)    What you must meet
+============================================  ==============  ===============================
+``in_*``                                      625 ps          inputs at the pin within
+                                                              625 ps, outputs captured within
+                                                              625 ps of leaving the pin
+``op_credit``                                 440 ps          at the pin within 440 ps
+``op_*`` outputs                              440 ps          captured within 440 ps
+``wb_*``, ``mr_*`` inputs                     500 ps          at the pin within 500 ps
+``mr_ready``                                  500 ps          captured within 500 ps
+``scan_in``, ``scan_out`` (functional mode)   625 ps          as for ``in_*``
+``scan_en`` (functional mode)                 none            constant 0
+every port (shift mode)                       5 ns            half the shift period
+============================================  ==============  ===============================
 
 The minimum outside delay is 0 on every port, so an input must not change
 before the mean clock arrival at the port registers, and your capture of an
@@ -1086,6 +1088,13 @@ output must need no hold time beyond it. The budgets include your own clock
 skew to the block. The block's constraints assume a BUFx2_ASAP7_75t_R driving
 each input and 5 fF on each output. If your drivers are weaker or your loads
 heavier, time the ports with the Liberty views, which carry neither.
+
+The Liberty views are written for functional mode and carry no arc from
+scan_en, so you time scan_en by its budget alone. In shift mode it must reach
+the pin within 5 ns of the mean ``scan_clk`` arrival at the port registers and
+must not change before that arrival. In functional mode it must be a constant
+0. The block's own side, from the pin to every SE pin and clock-gate test
+enable, is timed against ``scan_clk`` by the shift mode's sign-off.
 
 In run r18 setup was met on every path at SS, TT and FF, the ports' paths
 included. Hold inside the block missed on the path from ``scan_in[5]`` to a
@@ -1097,20 +1106,25 @@ setup and hold are met at every corner (setup +7.4 ps at SS, hold +2.1 ps
 at FF). Every input, scan inputs
 included, has a port buffer, and
 the floorplan check holds it. These misses are the block's to repair, and
-they do not change what you must meet.
+they do not change what you must meet. The constraints of runs up to r22 held
+scan_en constant in both modes, so their figures include no path from it.
 
 Operating modes
 ---------------
 
-==========  ==========  ===========  =========  ===================================
-Mode        Clock       Period       scan_en    Use
-==========  ==========  ===========  =========  ===================================
-``func``    core_clk    1.25 ns      held at 0  normal operation
-``shift``   scan_clk    10 ns        held at 1  scan load and unload
-==========  ==========  ===========  =========  ===================================
+==========  ==========  ===========  ============  ===================================
+Mode        Clock       Period       scan_en       Use
+==========  ==========  ===========  ============  ===================================
+``func``    core_clk    1.25 ns      held at 0     normal operation
+``shift``   scan_clk    10 ns        high, timed   scan load and unload
+==========  ==========  ===========  ============  ===================================
 
-The clock gates inside the block take scan_en as their test enable, so every
-gated clock runs during shift.
+Shift mode is the condition in which scan_en is high. Its constraints leave
+scan_en free, so that its 5 ns input delay times the SE pin of every scan
+flip-flop and the test enable of every clock gate against ``scan_clk``. The
+functional constraints hold scan_en at 0, and you must keep it there (see
+"Port budgets"). The clock gates inside the block take scan_en
+as their test enable, so every gated clock runs during shift.
 
 Scan chains
 -----------

@@ -9,10 +9,11 @@ east edge and are written into the same register files. This document gives
 what you see at the ports, fully enough to build a checker from. The internal
 pipeline and floorplan are in the Carronade-TA specification.
 
-Every port is synchronous to the rising edge of ``clk``. Every input is
-captured by a register next to its pin and every output leaves a register next
-to its pin. A transfer happens at a rising edge at which its valid and ready
-(or credit) conditions are both high.
+Every port is synchronous to the rising edge of ``clk``. Every input other than
+scan_en is captured by a register next to its pin, and every output leaves a
+register next to its pin. scan_en drives the scan enable of every scan
+flip-flop and the test enable of every clock gate. A transfer happens at a
+rising edge at which its valid and ready (or credit) conditions are both high.
 
 Ports
 -----
@@ -462,12 +463,16 @@ thread.
 Scan
 ----
 
-In functional mode scan_en is held low. In shift mode scan_en is high and the
-scan flip-flops form eight chains from scan_in[i] to scan_out[i]. The chains
+In functional mode scan_en is held low. Shift mode is the operating condition
+in which scan_en is high and ``clk`` runs at the 100 MHz shift clock. The scan
+flip-flops then form eight chains from scan_in[i] to scan_out[i]. The chains
 invert, because the scan flip-flop has only an inverted output. Until the
 chains are stitched in the layout, scan_out is held low. The order of flops in
 each chain is fixed by the layout and is listed in the build folder.
 
 scan_en may rise at any time. Shift mode leaves every register, the register
 files included, undefined, and rst_n must be asserted before functional mode
-resumes.
+resumes. The sign-off of shift mode leaves scan_en free, so that its paths to
+the scan flip-flops and clock gates are timed against the shift clock. You
+will find its budget in the Carronade-TA integration notes, section "Port
+budgets".

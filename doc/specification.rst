@@ -31,13 +31,14 @@ top module, sign-off     ``carronade_ta``
 clock port               ``clk``
 SDC clocks               ``core_clk`` (1.25 ns, mode ``func``) and ``scan_clk``
                          (10 ns, mode ``shift``), both on ``clk``
-modes                    ``func`` (scan_en held at 0), ``shift`` (scan_en held
-                         at 1)
+modes                    ``func`` (scan_en held at 0), ``shift`` (scan_en
+                         high, left free in the SDC so that sign-off times
+                         it)
 reset                    ``rst_n``, active low, synchronised inside
 port prefixes            ``in_`` intake, ``op_`` operand out, ``wb_`` ALU
                          writeback, ``mr_`` message return, ``scan_`` test
-sizing parameter         ``GATHER_BYTES``, bytes gathered per clock, 32 (16 to
-                         32 allowed)
+sizing parameter         ``GATHER_BYTES``, bytes gathered per clock, 32 (no
+                         other value is built)
 wrappers                 ``sram_64x256``, ``clock_gate``, ``reset_sync``
 bench figures            ``gather_rate_pct``, ``issue_latency_cycles``
 =======================  ======================================================
@@ -130,10 +131,9 @@ operand credits for all beats of the instruction. The beats of one
 instruction can have idle clocks between them, but beats of different
 instructions never interleave.
 
-These figures hold at GATHER_BYTES = 32. At 16 a 32-byte source needs two
-crossbar passes and the second source would leave in cycle 8, so a value below
-32 also needs the first crossbar pass taken straight off the thread
-multiplexer. The first synthesis count sets GATHER_BYTES.
+The source sequencer makes one crossbar pass per beat, and only a pass of 32
+bytes fills a beat. Elaboration therefore refuses any GATHER_BYTES other than
+32.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -497,8 +497,10 @@ third, with the clock in the middle. The east edge carries the operand, ALU
 writeback and message-return pins in the execution pipe's pin order. They are
 ordered by dword lane from south to north, with the three 256-bit buses
 interleaved bit by bit inside each lane and the control pins in the middle of
-the edge. East pins are placed on M4 and M6. Every input is captured by a
-register next to its pin, and every output leaves a register next to its pin.
+the edge. East pins are placed on M4 and M6. Every input other than scan_en is
+captured by a register next to its pin, and every output leaves a register
+next to its pin. scan_en fans out to the SE pin of every scan flip-flop and
+the test enable of every clock gate.
 
 Clocking
 --------
@@ -506,8 +508,10 @@ Clocking
 There is one clock domain. ``core_clk`` (800 MHz, mode ``func``) and
 ``scan_clk`` (100 MHz, mode ``shift``) are both created on the one clock pin
 ``clk``. There are no generated, virtual or asynchronous clocks. scan_en is
-held by case analysis, at 0 in ``func`` and at 1 in ``shift``. rst_n is the
-only asynchronous input and enters ``reset_sync`` alone.
+held at 0 by case analysis in ``func``. In ``shift`` it is left free, so that
+its 5 ns input delay times the scan flip-flops' SE pins and the clock gates'
+test enables against ``scan_clk``. rst_n is the only asynchronous input and
+enters ``reset_sync`` alone.
 
 The clock enters at the middle of the west edge. One register tree is built
 against M5's wire RC and routed on M6 and M7 (on M5 to M7 up to run r23,
@@ -603,11 +607,10 @@ total                                                         51,500
 
 The crossbar is the largest part. Each of its 256 output bits chooses among 64
 input bytes, which takes about 63 two-input multiplexers, or about 16,000 in
-all. At GATHER_BYTES = 16 it halves. The two thread multiplexers choose among
-seven macros for 256 bits each, about 3,600 cells as AND-OR trees, and the
-write select and merge of fourteen macros adds two cells per bit, about
-7,200. The layout adds about 5,000 hold and repair buffers, which the count
-leaves out.
+all. The two thread multiplexers choose among seven macros for 256 bits each,
+about 3,600 cells as AND-OR trees, and the write select and merge of fourteen
+macros adds two cells per bit, about 7,200. The layout adds about 5,000 hold
+and repair buffers, which the count leaves out.
 
 Flip-flops
 ~~~~~~~~~~
