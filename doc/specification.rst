@@ -377,8 +377,10 @@ which drop their outstanding beats, writebacks and returns. rst_n must be held
 low for at least 16 clocks.
 
 Every flip-flop has a synchronous reset or none, because the kit's scan
-flip-flops have no asynchronous reset. ``reset_sync`` passes rst_n through four
-flip-flops and gives two resets:
+flip-flops have no asynchronous reset. The one exception is the flag in
+``check_enable`` that holds the assertions off after shift mode. It clears as
+soon as rst_n falls, and synthesis removes it because only assertions read it.
+``reset_sync`` passes rst_n through four flip-flops and gives two resets:
 
 ==========  ======================  ===========================================
 Reset       Asserted while          Clears
