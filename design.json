@@ -62,7 +62,8 @@
       "+test=intake +seed=1",
       "+test=credits +seed=1",
       "+test=reset +seed=1",
-      "+test=regions +seed=1"
+      "+test=regions +seed=1",
+      "+test=shift +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

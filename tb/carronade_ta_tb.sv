@@ -74,6 +74,7 @@ module carronade_ta_tb;
   ta_dispatcher dispatcher (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_ready_pin  (in_ready),
@@ -83,6 +84,7 @@ module carronade_ta_tb;
   ta_pipe pipe (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .op_valid_pin  (op_valid),
     .op_thread_pin (op_thread),
     .op_last_pin   (op_last),
@@ -98,6 +100,7 @@ module carronade_ta_tb;
   ta_message_unit message_unit (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .op_valid_pin  (op_valid),
     .op_thread_pin (op_thread),
     .op_last_pin   (op_last),
@@ -114,6 +117,7 @@ module carronade_ta_tb;
   ta_checker monitor (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_ready_pin  (in_ready),
@@ -1435,6 +1439,66 @@ module carronade_ta_tb;
     note($sformatf("reset: %0d resets, registers read back", monitor.resets));
   endtask
 
+  // Enter shift mode on one thread while two partial returns wait inside
+  // behind six partial writebacks to the same macro. Shift mode opens every
+  // gated clock, so the return buffer's entries load the idle mr_* pins.
+  task automatic shift_round(int round, int thread);
+    int waited;
+    int clocks;
+
+    // Queue the sends and the writers
+    plain_settings();
+    pipe.delay_min = 1;
+    pipe.delay_max = 1;
+    message_unit.delay_min = 1;
+    message_unit.delay_max = 6;
+    for (int k = 0; k < 2; k++) begin
+      message_unit.shape_response(thread, 80 + 4 * k, 8'h96);
+      push(generator.request(thread, 80 + 4 * k, 1));
+    end
+    for (int k = 0; k < 6; k++) begin
+      pipe.shape_writeback(thread, 40 + 2 * k, 8'h24);
+      push(generator.writer(thread, 40 + 2 * k, 1));
+    end
+
+    // Wait for the edge that samples the last writeback
+    waited = 0;
+    while (monitor.written_edge[thread][50] != monitor.edge_count) begin
+      tick();
+      waited++;
+      if (waited > 500) monitor.fail($sformatf("shift: thread %0d writeback of r50 never came", thread));
+    end
+    if (!all_idle())
+      monitor.fail($sformatf("shift: transfers left at the last writeback: %s", monitor.outstanding()));
+
+    // Shift for 40 clocks, then reset
+    scan_en = 1'b1;
+    note($sformatf("shift: round %0d, thread %0d, shift mode for 40 clocks", round, thread));
+    tick(40);
+    clocks = random.range(16, 40);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    tick(clocks);
+    rst_n = 1'b1;
+    tick(6);
+    if (monitor.in_reset) monitor.fail("shift: reset not finished at R+6");
+    note($sformatf("shift: round %0d, reset for %0d clocks after shift mode", round, clocks));
+
+    // Run ordinary traffic on registers written after the reset
+    plain_settings();
+    pipe.partial_percent = 20;
+    message_unit.partial_percent = 20;
+    preload(0, 15);
+    for (int k = 0; k < 40; k++) push(generator.mixed(random.range(0, THREADS - 1), 0, 15));
+    wait_idle("traffic after shift mode");
+  endtask
+
+  task automatic test_shift();
+    for (int round = 0; round < 12; round++) shift_round(round, random.range(0, THREADS - 1));
+    if (monitor.shifts != 12) monitor.fail($sformatf("shift: checker saw %0d of 12 shifts", monitor.shifts));
+    note($sformatf("shift: %0d rounds of shift mode and reset, %0d resets", monitor.shifts, monitor.resets));
+  endtask
+
   // Element types, strides, widths, 64-byte sources and wrap
   task automatic test_regions();
     int count;
@@ -1556,6 +1620,7 @@ module carronade_ta_tb;
       "credits":  test_credits();
       "reset":    test_reset();
       "regions":  test_regions();
+      "shift":    test_shift();
       default:    monitor.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -6,6 +6,7 @@ module ta_checker
 (
   input logic         clk,
   input logic         rst_n,
+  input logic         scan_en,
   input logic         in_valid,
   input logic [95:0]  in_data,
   input logic         in_ready_pin,
@@ -105,10 +106,12 @@ module ta_checker
   longint written_edge [THREADS][REGISTERS];
   int     alu_outstanding = 0;
 
-  // Reset tracking
+  // Reset and shift tracking
   longint edge_count = 0;
   bit     armed = 0;
   bit     in_reset = 0;
+  bit     in_shift = 0;
+  int     shifts = 0;
   longint reset_fall_edge = -1;
   longint reset_rise_edge = -1;
   longint first_accept_edge = -1;
@@ -555,8 +558,29 @@ module ta_checker
     return excused;
   endfunction
 
-  always @(posedge clk) begin
-    edge_count++;
+  // Shift mode leaves every register undefined, the register files included,
+  // so the checker starts afresh and is armed again only by the reset after it
+  function automatic void shift_edge();
+    if (in_shift) return;
+    in_shift = 1;
+    shifts++;
+    armed = 0;
+    in_reset = 0;
+    ready_low_run = 0;
+    clear_state();
+    for (int t = 0; t < THREADS; t++)
+      for (int r = 0; r < REGISTERS; r++) registers.forget(t, r);
+    writes.writeback.clear();
+    writes.message.clear();
+    writes.reset_ports();
+  endfunction
+
+  function automatic void check_edge();
+    // functional mode resumes only through a reset
+    if (in_shift) begin
+      if (rst_n) fail("scan_en fell without rst_n asserted");
+      in_shift = 0;
+    end
 
     // reset table
     if (!rst_n && !in_reset) begin
@@ -652,6 +676,13 @@ module ta_checker
       if (!quiet() && edge_count > last_progress_edge + PROGRESS_LIMIT)
         fail($sformatf("no progress for %0d clocks: %s", PROGRESS_LIMIT, outstanding()));
     end
+  endfunction
+
+  // Outputs are not judged in shift mode
+  always @(posedge clk) begin
+    edge_count++;
+    if (scan_en) shift_edge();
+    else check_edge();
   end
 
 endmodule

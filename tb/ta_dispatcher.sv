@@ -6,6 +6,7 @@ module ta_dispatcher
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        in_valid,
   output logic [95:0] in_data,
   input  logic        in_ready_pin,
@@ -76,9 +77,10 @@ module ta_dispatcher
     return -1;
   endfunction
 
-  // Sample the transfer and returned credits
+  // Sample the transfer and returned credits. Shift mode is handled as a
+  // reset, because the block's outputs mean nothing in it.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       presenting = 0;
       foreach (credits[t]) credits[t] = INTAKE_CREDITS;
     end else begin
@@ -92,7 +94,7 @@ module ta_dispatcher
 
   // Present the next word
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       presenting = 0;
       in_valid = 1'b0;
       in_data = '0;

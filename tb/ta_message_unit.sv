@@ -6,6 +6,7 @@ module ta_message_unit
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         op_valid_pin,
   input  logic [2:0]   op_thread_pin,
   input  logic         op_last_pin,
@@ -82,6 +83,11 @@ module ta_message_unit
     if (enable >= 0) enable_override[key(thread, register_index)] = 8'(enable);
   endfunction
 
+  // Give the return of a register its own dword enables
+  function automatic void shape_response(int thread, int register_index, int enable);
+    enable_override[key(thread, register_index)] = 8'(enable);
+  endfunction
+
   function automatic bit waiting(int thread, int register_index);
     foreach (pending[i])
       if (pending[i].thread == thread && pending[i].register_index == register_index && pending[i].held) return 1;
@@ -116,7 +122,7 @@ module ta_message_unit
   // Take sends and the returns accepted
   always @(posedge clk) begin
     edge_count++;
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       pending.delete();
       presenting = 0;
     end else begin
@@ -164,7 +170,7 @@ module ta_message_unit
       mr_tag = response.tag;
       mr_dword_en = response.enable;
       mr_data = response.data;
-    end else if (!rst_n) begin
+    end else if (!rst_n || scan_en) begin
       presenting = 0;
       mr_valid = 1'b0;
       mr_thread = '0;

@@ -6,6 +6,7 @@ module ta_pipe
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         op_valid_pin,
   input  logic [2:0]   op_thread_pin,
   input  logic         op_last_pin,
@@ -152,7 +153,7 @@ module ta_pipe
   // Take beats and schedule writebacks
   always @(posedge clk) begin
     edge_count++;
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       owed = 0;
       pending.delete();
       reserved.delete();
@@ -212,7 +213,7 @@ module ta_pipe
       wb_reg = 7'(writeback.register_index);
       wb_dword_en = writeback.enable;
       wb_data = writeback.data;
-    end else if (rst_n) begin
+    end else if (rst_n && !scan_en) begin
       // the next edge is edge_count + 1
       int chosen;
       chosen = -1;
@@ -237,7 +238,7 @@ module ta_pipe
       end
     end
 
-    if (rst_n) begin
+    if (rst_n && !scan_en) begin
       bit give;
       case (credit_mode)
         CREDIT_NEXT:     give = owed > 0;
