@@ -5,6 +5,8 @@ module arbiter
 (
   input  logic                clk,
   input  logic                checks_on,
+  input  logic                rst_n,
+  input  logic                core_reset,
   input  logic                enqueue,
   input  logic [3:0]          enqueue_entry,
   input  logic [13:0]         queue_valid,
@@ -140,7 +142,7 @@ module arbiter
 
   // At most one grant per clock
   always_ff @(posedge clk) begin
-    if (checks_on) begin
+    if (checks_on && rst_n && !core_reset) begin
       assert ((grant & (grant - 7'd1)) == '0);
     end
   end

@@ -237,6 +237,8 @@ module carronade_ta
   arbiter u_arbiter (
     .clk           (clk),
     .checks_on     (checks_on),
+    .rst_n         (rst_n),
+    .core_reset    (core_reset),
     .enqueue       (enqueue),
     .enqueue_entry (enqueue_entry),
     .queue_valid   (queue_valid),
