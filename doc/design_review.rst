@@ -9,7 +9,8 @@ The plan was then fixed, and it is now the Carronade-TA specification. Rows R1
 to R17 come from that reading. Rows S1 to S5 come from a second reading of the
 fixed plan. Rows V1 to V10 come from a reading of the records, reports and
 layout picture of run r13, the first whole sign-off run; no flow was run for
-that reading.
+that reading. Rows F1 to F3 are faults of the RTL and constraints found after
+run r25, each shown by a failing case.
 
 The last column names the testbench run (workload, latency, random, writes,
 sends, intake, credits, reset, regions) or the flow run that covers the
@@ -105,8 +106,7 @@ added here.
    * - R10
      - At GATHER_BYTES = 16 the pipeline sends the second source in cycle 8.
      - medium
-     - 32 is planned. A smaller value also needs the first crossbar pass taken
-       straight off the thread multiplexer.
+     - Only 32 is built (row F1).
      - synthesis count, latency
    * - R11
      - A 64-byte source (SIMD16 dword, SIMD8 qword) had no beat sequence, and
@@ -309,3 +309,26 @@ added here.
      - Occupancy bound of six derived and asserted; mr_ready has no upper
        bound under legal traffic.
      - writes and sends runs
+   * - F1
+     - At GATHER_BYTES = 16 the block elaborated and sent bytes 16 to 31 of
+       every beat as zero, because the source sequencer makes one crossbar
+       pass per beat.
+     - high
+     - Elaboration refuses every value but 32, and the specification offers
+       only 32.
+     - case gather_bytes_refused
+   * - F2
+     - Shift mode started with partial returns held inside the block. Every
+       gated clock opened, a held return's tag moved to a free send slot, and
+       the scoreboard's assertion fired.
+     - medium
+     - The assertions hold off from shift mode until the reset after it
+       (``check_enable``). The function need not survive shift mode.
+     - shift
+   * - F3
+     - Both sign-off modes held scan_en constant, so no corner timed the SE
+       pins or the clock gates' test enables.
+     - medium
+     - The shift mode leaves scan_en free with its 5 ns budget, and the
+       integration notes give the parent that budget.
+     - shift mode of the sign-off in run r26

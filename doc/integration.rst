@@ -9,10 +9,10 @@ given in the Carronade-TA interface, and the internal plan in the
 Carronade-TA specification.
 
 The figures below come from run r18, the run of release 1.0, unless a line
-says otherwise; the clock section gives run r22's, the final run (record
-r22), which kept run r18's outline, pins and grid and added keep-outs
-beside the macros' pin edges inside the block. The design is not yet
-signed off.
+says otherwise; the clock section and the port budgets give run r26's, the
+final run (record r26), which kept run r18's outline, pins and grid and
+added keep-outs beside the macros' pin edges inside the block. The design is
+not yet signed off.
 
 Views
 -----
@@ -1018,15 +1018,15 @@ functional mode and ``scan_clk`` at 10 ns in the shift mode, through one
 clock tree. The block has no generated or asynchronous clock.
 
 =============================================  ======  ======  ======
-Figure (ps, run r22)                           SS      TT      FF
+Figure (ps, run r26)                           SS      TT      FF
 =============================================  ======  ======  ======
-flip-flop insertion delay, least               465.8   -       276.1
-flip-flop insertion delay, mean                509.1   -       309.0
-flip-flop insertion delay, greatest            575.2   -       368.5
-mean clock arrival at the port registers       501.8   375.9   305.2
-largest port register offset from that mean    61.5    43.6    33.0
-clock tree path of the Liberty view, min       399.2   300.1   243.4
-clock tree path of the Liberty view, max       582.2   457.3   385.0
+flip-flop insertion delay, least               425.2   -       243.1
+flip-flop insertion delay, mean                465.2   -       261.7
+flip-flop insertion delay, greatest            494.0   -       288.8
+mean clock arrival at the port registers       458.3   329.7   258.2
+largest port register offset from that mean    19.0    16.0    14.6
+clock tree path of the Liberty view, min       328.8   253.9   207.9
+clock tree path of the Liberty view, max       439.2   331.0   274.0
 =============================================  ======  ======  ======
 
 The clock report measures the flip-flops' insertion delay at SS and FF only.
@@ -1034,17 +1034,13 @@ The Liberty rows give the least of the rising and falling values of the
 minimum path and the greatest of the maximum path.
 
 Quote the block to your clock tree with the mean clock arrival at its port
-registers as the latency of ``clk``: 501.8 ps at SS, 375.9 ps at TT and
-305.2 ps at FF (run r22; run r21: 496.3, 371.6 and 301.6 ps). The port
-budgets below count from that arrival, so a tree that
-balances ``clk`` with this latency sees the budgets as they are specified.
-Each port register may be clocked up to 62.5 ps from the mean, and in run r22
-every one of the 1,042 port registers was within 61.5 ps of it; the
-farthest, ``u_gather.window[182]``, hangs on the gather window's gated
-branch, which run r23 (a later tree, not released) put 121.2 ps from the
-mean. The flip-flop skew of 109.4 ps at SS and 92.4 ps at FF is internal
-to the block; at SS it exceeds the block's own bound of 100 ps, which run
-r20 met (98.1 ps at SS), and is the block's to repair.
+registers as the latency of ``clk``: 458.3 ps at SS, 329.7 ps at TT and
+258.2 ps at FF (run r26). The port budgets below count from that arrival, so
+a tree that balances ``clk`` with this latency sees the budgets as they are
+specified. Each port register may be clocked up to 62.5 ps from the mean, and
+in run r26 every one of the 1,040 port registers was within 19.0 ps of it.
+The flip-flop skew of 68.8 ps at SS and 45.7 ps at FF is internal to the
+block, inside its own bound of 100 ps.
 
 Reset
 -----
@@ -1096,18 +1092,13 @@ must not change before that arrival. In functional mode it must be a constant
 0. The block's own side, from the pin to every SE pin and clock-gate test
 enable, is timed against ``scan_clk`` by the shift mode's sign-off.
 
-In run r18 setup was met on every path at SS, TT and FF, the ports' paths
-included. Hold inside the block missed on the path from ``scan_in[5]`` to a
-scan flip-flop of the gather window, by 40.9 ps at SS, and at up to six
-endpoints at FF. In run r21 hold was met at SS and TT and missed at FF on
-6 endpoints by up to 1.4 ps, all on paths from the message-return port
-registers into the first entry of the message-return buffer; in run r22
-setup and hold are met at every corner (setup +7.4 ps at SS, hold +2.1 ps
-at FF). Every input, scan inputs
-included, has a port buffer, and
-the floorplan check holds it. These misses are the block's to repair, and
-they do not change what you must meet. The constraints of runs up to r22 held
-scan_en constant in both modes, so their figures include no path from it.
+In run r26 hold is met at every corner in both modes (+2.4 ps at FF), and
+setup is met in shift mode and at TT and FF. At SS setup misses by 49.9 ps on
+41 paths inside the block, from the writeback port register
+``u_wb_port.push_dword_en[1]`` to the scoreboard. The shift mode's sign-off
+met every path from scan_en. Every input has a port buffer, and the
+floorplan check holds it. The misses are the block's to repair, and they do
+not change what you must meet.
 
 Operating modes
 ---------------

@@ -224,6 +224,16 @@ p38    7f82de5  detailed route   -         -          -       0         -      -
                 global route,
                 stopped in its
                 first pass
+r26    7e935e5  sign-off, whole  -49.9     -1.199     +2.4    0         0      71,278      9,888
+                make signoff,                         ps
+                shift-mode
+                constraints and
+                assertion
+                guards
+p39    986f3d6  global route     -103.9    -          +10.0   0         -      -           -
+                probe, the                            ps
+                arbiter's
+                reset guard
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -292,6 +302,9 @@ Records:
   B in place, probe p37, a timing weight in global placement, and probe
   p38, the first detailed route pass with the M3 blockages
   (``r25_column_b_shift.rst``)
+- r26: a whole run of the shift-mode constraints and assertion guards,
+  with probe p39, the arbiter's reset guard through global route
+  (``r26_shift_mode_constraints.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -328,5 +341,7 @@ p35    2,873        1,468         as p33, and 38 more after the
 r25    2,939        2,097         column B one site east
 p36    2,873        1,468         commit 59d59fb on the new build
                                   machine
+r26    2,864        1,037         netlist of commit 7e935e5, mapped
+                                  in a new order
 =====  ===========  ============  =====================================
 
