@@ -242,8 +242,28 @@ gate, ``u_mr_buffer.g_entry[1].u_gate.u_icg/ENA``, again from
 What is open
 ------------
 
-- Setup at func/SS (-49.9 ps). The fix belongs to the floorplan: a place
-  for the logic between the write scheduler's claims and the scoreboard,
-  judged at placement and the clock tree before any route.
+- Setup at func/SS (-49.9 ps). Run r26's placed database (``3_place.odb``,
+  mean position of each register group, read after the run) shows where the
+  path's registers went:
+
+  ==========================================  =====  ======  =============
+  Registers                                   Count  x (um)  y (um)
+  ==========================================  =====  ======  =============
+  ``u_wb_port.push_dword_en``                 8      184.3   155 to 157
+  ``u_scheduler.u_wb_bus.read_target``        14     76.3    264 to 281
+  ``u_scheduler.u_wb_bus.write_target``       14     75.8    192 to 265
+  ``u_scheduler.u_mr_bus.read_target``        14     75.2    235 to 267
+  ``u_wb_buffer.entry_valid``                 8      76.8    270 to 288
+  ``u_scoreboard.slot_start``                 196    16.9    7 to 74
+  ``u_scoreboard.send_hazard``                56     21.0    130 to 171
+  ==========================================  =====  ======  =============
+
+  The write scheduler's control registers and the buffers' entry flags sit
+  at channel AB's north end, while the plan puts the scheduler in column C's
+  gap and the scoreboard's slot tables sit at the control strip's south
+  end, so the path crosses the die's height twice. The next fix is a place
+  for the scheduler's control registers (for example a region at channel
+  AB's crossing gap, between the port band and the scoreboard), judged at
+  placement and the clock tree before any route.
 - No routed run of commit 986f3d6's netlist.
 - Layer RC correlation, as before.
