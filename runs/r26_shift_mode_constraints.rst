@@ -95,12 +95,13 @@ control strip (clock tree database, placement estimate, SS)::
         78.5   1678.9   21.6    54.5  OR5x2_ASAP7_75t_SL       _067648_
         11.0   1792.5   24.1   130.7  AOI21x1_ASAP7_75t_SL     _067655_
 
-About 550 um of wire for 185 um between the two registers. Probe p36 had
-the same logic at the channel's south end (record r25). Global
-placement is timing-driven, yet it settles this logic at one end of the
-channel or the other from small changes of its input: a column moved by
-54 nm (run r25), or a netlist mapped in another order (run r26 and probe
-p39 below). The floorplan gives the logic no place of its own.
+About 550 um of wire for 185 um between the two registers. Probe p36
+(commit 0635479's netlist) had this logic at the channel's south end
+(record r25), and so has probe p39 below. Global placement is
+timing-driven, yet it settles this logic at one end of the channel or the
+other from small changes of its input: a column moved by 54 nm (run r25),
+or a netlist mapped in another order (run r26). The floorplan gives the
+logic no place of its own.
 
 Detailed route started with setup at -119.6 ps, against the rule of
 routing only with timing nearly met, because only a routed database can
@@ -231,13 +232,19 @@ Probe p39: the arbiter's reset guard
 
 Probe p39 is ``make grt`` of commit 986f3d6 in a fresh clone with an empty
 build folder, beside run r26's detailed route. Its netlist has 57,223 cells
-with the macros, and it ends the same way: placement repair at -8.0 ps
+with the macros. Its placement put the write scheduler's control registers
+at channel AB's south end (``u_wb_bus.read_target`` at y 22 to 73 um, the
+buffers' entry flags at y 61 to 69 um), as probe p36 did, and yet it ends
+no better than run r26: placement repair at -8.0 ps
 (-0.072 ns), the clock tree at -163.9 ps with hold at -3.1 ps, and global
 route at -103.9 ps with hold at +10.0 ps, no overflow, in 57 minutes. Its
 worst endpoint is the enable of the message-return buffer's second clock
 gate, ``u_mr_buffer.g_entry[1].u_gate.u_icg/ENA``, again from
 ``u_wb_port.push_dword_en[1]``: launched at 543.4 ps into a gate clocked at
-227.9 ps, through the same claim logic. It was not routed.
+227.9 ps, through the same claim logic. A clock gate sits at the root of its
+branch, so its enable has about 315 ps less time than a flip-flop's input;
+run r25's worst endpoint was the first gate of the same buffer. Only 2
+endpoints of the snapshot miss. It was not routed.
 
 What is open
 ------------
@@ -264,6 +271,8 @@ What is open
   end, so the path crosses the die's height twice. The next fix is a place
   for the scheduler's control registers (for example a region at channel
   AB's crossing gap, between the port band and the scoreboard), judged at
-  placement and the clock tree before any route.
+  placement and the clock tree before any route. Probe p39 shows that the
+  message-return buffer's clock gate enables then bind, so they need time
+  of their own as well.
 - No routed run of commit 986f3d6's netlist.
 - Layer RC correlation, as before.
