@@ -33,12 +33,12 @@ Commit 7e935e5 mends three faults of the RTL and constraints:
 
 The assertions and their guard are ignored by synthesis, but the new
 module and ports change the order in which Yosys hands the logic to ABC,
-which then maps it differently: 57,537 cells with the 14 macros at commit 7e935e5 against
-57,296 at commit 0635479 (the same RTL function). Five builds of single
-parts of the change showed it: the elaboration check and a clocked
-assertion with an empty guard left the netlist byte-identical, while the
-new ports alone or the unused ``check_enable`` instance alone each gave
-another mapping. Run r26 therefore places a new netlist, not probe p36's.
+which then maps it differently: 57,537 cells with the 14 macros at commit
+7e935e5 against 57,296 at commit 0635479 (the same RTL function). Five
+synthesis builds of single parts of the change showed it: the elaboration
+check alone, and the arbiter's clocked assertion alone, left the netlist
+identical apart from its source attributes, while the new ports alone or
+the unused ``check_enable`` instance alone each gave another mapping. Run r26 therefore places a new netlist, not probe p36's.
 
 Commit 986f3d6 followed during the run: the arbiter's assertion also waits
 for rst_n and the core reset, since with ``checks_on`` alone the
