@@ -78,6 +78,9 @@ module write_buffer #(
   end
 
   // Hold the write behind one clock gate per entry
+  // The offered entry loads every write at the pin, and only allocate marks
+  // it valid, so the gate enable does not wait for the bus claim of the
+  // same clock. A free entry's fields are never read.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                entry_clk;
     logic                partial;
@@ -89,7 +92,7 @@ module write_buffer #(
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (allocate[i]),
+      .enable    (push_entry[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -440,6 +440,39 @@ section "port registers" {
     report [expr {$total > 0 && $far == 0}] "port registers" "$far misplaced or missing, $total port registers found, $unused reserved bits without one"
 }
 
+# Write control
+# The write scheduler's registers and the buffers' entry flags and fields,
+# without their 256-bit data registers and clock gates, stand in column C's
+# gap between the halos of its two pairs of banks, within the 3 um that
+# legalisation can move them.
+section "write control" {
+    set east_banks [lmap inst $macros { expr {[regexp {g_thread\W*(\d+)\W} [$inst getName] -> thread] && $thread >= 5 ? $inst : [continue]} }]
+    if {[llength $east_banks] != 4} { error "found [llength $east_banks] banks of threads 5 and 6" }
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set halo [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+    set slack [expr {round(3.0 * $dbu)}]
+    set x1 [tcl::mathfunc::min {*}[lmap inst $east_banks { [$inst getBBox] xMin }]]
+    set x2 [tcl::mathfunc::max {*}[lmap inst $east_banks { [$inst getBBox] xMax }]]
+    set y1 [expr {[tcl::mathfunc::max {*}[lmap inst $east_banks { expr {[[$inst getBBox] yMax] < $middle ? [[$inst getBBox] yMax] : [$core yMin]} }]] + $halo}]
+    set y2 [expr {[tcl::mathfunc::min {*}[lmap inst $east_banks { expr {[[$inst getBBox] yMin] > $middle ? [[$inst getBBox] yMin] : [$core yMax]} }]] - $halo}]
+    set total 0
+    set astray 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {![regexp {^(u_scheduler|u_wb_buffer|u_mr_buffer)\.} $name] || ![$master isSequential]} continue
+        if {[regexp {data\\?\[} $name] || [regexp {^ICG} [$master getName]]} continue
+        incr total
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 - $slack || [$box xMax] > $x2 + $slack || [$box yMin] < $y1 - $slack || [$box yMax] > $y2 + $slack} {
+            incr astray
+            if {$astray <= 5} { puts [format "check:      %s stands at x %.1f y %.1f um" $name [um [$box xMin]] [um [$box yMin]]] }
+        }
+    }
+    report [expr {$total > 0 && $astray == 0}] "write control" \
+        [format "%d of %d registers outside column C's gap (x %.1f to %.1f, y %.1f to %.1f um)" $astray $total [um $x1] [um $x2] [um $y1] [um $y2]]
+}
+
 # Scan chains
 # Chains are traced from scan_in[i] through SI pins, past any buffers or
 # inverters that repair has added, to scan_out[i].
