@@ -3,7 +3,7 @@
 # Three columns run north to south. Column A holds the even macros of threads
 # 0 to 4 facing east (MY), column B their odd partners facing west (R0), and
 # column C both macros of threads 5 and 6 facing east, back to back with B.
-# Column C keeps a gap at mid height for the writeback buffer.
+# Column C keeps a gap at mid height for the write control.
 set strip_width 26.0
 # Channel AB takes the access logic of ten banks, both write buses and the
 # thread multiplexers. At 24 um its global route overflowed, and at 30 um the
@@ -49,7 +49,7 @@ set top [expr {$core_y + $row_grid * floor(($core_height - $height) / $row_grid)
 # Stack columns A and B around a crossing gap
 # Above a macro only M6 runs east to west. The wires between channel AB and
 # the east region (both write buses and the partial read results) cross
-# column B near mid height, where column C's gap holds the writeback buffer.
+# column B near mid height, where column C's gap holds the write control.
 # With the five banks spread evenly, they came down onto the pin edges of the
 # middle banks, and detailed route left its markers there (run r13). Three
 # banks stack from the top and two from the bottom, so that the crossing has
