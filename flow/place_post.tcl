@@ -15,6 +15,12 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Put back the hard blockages that flow/write_region.tcl took off
+foreach box $::hard_blockages {
+    odb::dbBlockage_create $block {*}$box
+}
+puts "place_post: [llength $::hard_blockages] hard blockages put back"
+
 # Move port buffers to their pins
 set moved 0
 foreach bterm [$block getBTerms] {

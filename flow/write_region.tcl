@@ -87,12 +87,25 @@ dict for {inst unused} $fanout {
     }
 }
 
-# Size the region from the cells at the placement density
+# Take the hard blockages off for global placement
 # Global placement counts every placement blockage of the core as fixed area
 # inside each region (GPL-0017 in its log). A region sized for its cells alone
-# got a negative target density and its cells collapsed into one corner, so
-# the region also gets the blockages' area. It starts at the gap's south end,
-# in line with the crossing.
+# got a negative target density and its cells collapsed into one corner, and
+# one sized for the blockages as well kept 1,200 um2 of the gap from the
+# gather logic, which then crowded channel AB. The rows under the hard
+# blockages are cut, so global placement cannot use their area without them,
+# and flow/place_post.tcl puts them back.
+set ::hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend ::hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
+# Size the region from the cells at the placement density
+# The soft blockages still count against it. It starts at the gap's south
+# end, in line with the crossing.
 set area 0.0
 dict for {inst unused} $members {
     set master [$inst getMaster]
