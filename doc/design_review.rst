@@ -10,7 +10,9 @@ to R17 come from that reading. Rows S1 to S5 come from a second reading of the
 fixed plan. Rows V1 to V10 come from a reading of the records, reports and
 layout picture of run r13, the first whole sign-off run; no flow was run for
 that reading. Rows F1 to F3 are faults of the RTL and constraints found after
-run r25, each shown by a failing case.
+run r25, each shown by a failing case. Rows F4 and F5 are faults of the
+floorplan and of the write buffers' clock gating, shown by run r26 and probe
+p39.
 
 The last column names the testbench run (workload, latency, random, writes,
 sends, intake, credits, reset, regions) or the flow run that covers the
@@ -332,3 +334,25 @@ added here.
      - The shift mode leaves scan_en free with its 5 ns budget, and the
        integration notes give the parent that budget.
      - shift mode of the sign-off in run r26
+   * - F4
+     - The plan put the writeback buffer and the write scheduler in column
+       C's gap, but no script held them there. Run r26 placed the write
+       control at channel AB's north end, so the writeback port register's
+       path to the scoreboard ran about 550 um, and setup missed by 49.9 ps
+       at func/SS.
+     - high
+     - The write control (registers and the gates between them) is held to
+       the south end of the gap for global placement. The 256-bit data
+       registers stay in the east region, since the gap cannot hold them at
+       its density.
+     - floorplan check (write control) and its case write_control_astray;
+       run r28
+   * - F5
+     - A write buffer's entry gate opened only when the bus did not take the
+       write straight from the pin, so its enable waited for the claim of
+       the same clock at a gate clocked about 300 ps before its flip-flops.
+       Probe p39 missed setup there by 163.9 ps after the clock tree.
+     - high
+     - The gate opens for the offered free entry, and only the entry flag
+       marks it as taken.
+     - bench runs writes and random; run r28

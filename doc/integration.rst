@@ -10,7 +10,7 @@ Carronade-TA specification.
 
 The figures below come from run r18, the run of release 1.0, unless a line
 says otherwise; the clock section and the port budgets give run r26's, the
-final run (record r26), which kept run r18's outline, pins and grid and
+last run that reached sign-off (record r26), which kept run r18's outline, pins and grid and
 added keep-outs beside the macros' pin edges inside the block. The design is
 not yet signed off.
 
@@ -1097,8 +1097,11 @@ setup is met in shift mode and at TT and FF. At SS setup misses by 49.9 ps on
 41 paths inside the block, from the writeback port register
 ``u_wb_port.push_dword_en[1]`` to the scoreboard. The shift mode's sign-off
 met every path from scan_en. Every input has a port buffer, and the
-floorplan check holds it. The misses are the block's to repair, and they do
-not change what you must meet.
+floorplan check holds it. The current netlist (run r28) has no sign-off
+figure yet, and at global route its worst paths, -66.2 ps at SS, run from
+the intake's link register to the scoreboard, again inside the block. The
+misses are the block's to repair, and they do not change what you must
+meet.
 
 Operating modes
 ---------------

@@ -210,8 +210,8 @@ are read. Register 127 is followed by register 0.
 
 Each macro makes at most one access per clock. There are two write buses of
 256 bits with their dword enables and addresses. One is fed by the writeback
-buffer and one by the message-return register. Both run from the gap of
-column C to every macro, each macro chooses between them, and each bus
+buffer and one by the message-return register. Both run from the write
+scheduler's bus registers beside column C to every macro, each macro chooses between them, and each bus
 carries at most one write per clock. The write scheduler claims macros and
 buses in this order:
 
@@ -463,9 +463,10 @@ x (um)      Region           Contents
                              message-return and port registers
 ==========  ===============  ==================================================
 
-The writeback buffer and the write scheduler are placed in the gap of column
-C, on the path of both write buses. Column C holds four macros at a pitch of
-51.84 um, and its gap of 93.6 um is what remains of the 291.6 um height.
+The control of the write path is placed in the gap of column C, between the
+east pins and the crossing described below. Column C holds four macros at a
+pitch of 51.84 um, and its gap of 93.6 um is what remains of the 291.6 um
+height.
 Columns A and B each hold five macros at the same pitch, three stacked from
 the north edge (threads 0 to 2) and two from the south edge (threads 3 and
 4), which leaves one crossing gap of 42.5 um (core y 98.6 to 141.1 um) in line
@@ -490,6 +491,38 @@ gap of column C               35%
 Soft placement blockages keep the mouths of the channels clear. Macro
 positions, halos, blockages and pins are set by scripts that find the objects
 by query, not by fixed lists of instances.
+
+Write control
+~~~~~~~~~~~~~
+
+The write scheduler decides the macro claims of each clock from the buffers'
+entry flags and the port registers on the east edge, and its retire outputs
+reach the scoreboard in the control strip within the same clock. Its
+registers, the entry flags and fields of both write buffers, and every gate
+on a path between two of these registers therefore stand at the south end of
+column C's gap, in line with the crossing. In run r28's netlist these are 494
+registers and 1,514 gates, 337 um2 in all. The 256-bit data registers of the
+two buffers and of the two write buses (3,072 flip-flops, about 1,120 um2) are
+left to the placer, which puts them in the east region beside the port
+registers that load them. At the gap's density of 35% the whole gap holds
+only about 1,000 um2, so it cannot take them as well.
+
+``flow/write_region.tcl`` finds the registers by name and holds them, with the
+gates between them, to a region for global placement. Like the port bands,
+the region is released before legalisation. It is as wide as column C and as
+high as its cells need at the placement density. Global placement keeps
+other cells out of a region, so the gather logic that would otherwise fill
+this part of the gap is placed around it, and a larger region pushes that
+logic into channel AB.
+
+Global placement counts every placement blockage of the core as fixed area
+inside each region, wherever the blockage lies. The hard blockages beside
+the pin edges are therefore taken off for global placement and put back
+before legalisation. The rows under them are cut, so no cell can be placed
+there in either case. The soft blockage at the channel's mouth stays and is
+added to the region's area. For run r28 the region is x 127.1 to 160.4 um
+and y 102.8 to 137.4 um. The floorplan check holds these registers to the gap, within the 3 um that
+legalisation can move them.
 
 Pins
 ~~~~
@@ -524,6 +557,15 @@ balanced. Clock gates are instantiated only through ``clock_gate``, on the
 queue entries, the writeback buffer entries, the window register and the
 operand register. The gate's test enable is scan_en, so every gated clock runs
 during shift.
+
+A write buffer's entry gate opens for the free entry that is offered to the
+write at the pin, whether or not the bus takes that write straight from the
+pin in the same clock. Only the entry flag marks the entry as taken, and the
+fields of a free entry are never read. The gate's enable therefore depends on
+the entry flags and the port register, and not on the bus claim. This
+matters because a gate drives an entry's 291 to 294 flip-flops along the
+whole east edge and is clocked about 300 ps before them, so its enable has
+that much less time than a flip-flop's input.
 
 The tree builder clusters a clock net's sinks by distance only from 200 sinks
 up. The queue entries' gates drive about 84 flip-flops each, so after the

@@ -234,6 +234,37 @@ p39    986f3d6  global route     -103.9    -          +10.0   0         -      -
                 probe, the                            ps
                 arbiter's
                 reset guard
+p40    986f3d6  global           -         -          -       -         -      -           -
+       (first   placement
+       form)    probe, write
+                region sized
+                for its cells,
+                stopped
+p40a   986f3d6  detailed place   -         -          -       -         -      -           -
+       (second  probe, write
+       form)    region over
+                the whole gap,
+                DPL-0036
+p40b   986f3d6  global route     -36.3     -          -43.0   519       -      -           -
+       (third   probe, write     (clock               ps      pass 20
+       form)    region sized     tree)
+                with the
+                blockages,
+                stopped
+r27    e1575b0  global route,    -5.2      -          -4.9    613       -      -           -
+                whole make       (clock               ps      pass 15
+                signoff          tree)
+                stopped, write
+                region sized
+                with the
+                blockages
+r28    0582cd3  detailed route   -66.2     -          +10.0   0         -      -           -
+                running at the   (global              ps
+                commit, whole    route)
+                make signoff,
+                write region
+                sized for its
+                cells
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -305,6 +336,10 @@ Records:
 - r26: a whole run of the shift-mode constraints and assertion guards,
   with probe p39, the arbiter's reset guard through global route
   (``r26_shift_mode_constraints.rst``)
+- r28: a whole run with the write control held to column C's gap and the
+  write buffers' gate enables freed from the bus claim, with run r27, the
+  region sized with the blockages and stopped in global route, and probes
+  p40, p40a and p40b, three forms of the region (``r28_write_control.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -343,5 +378,10 @@ p36    2,873        1,468         commit 59d59fb on the new build
                                   machine
 r26    2,864        1,037         netlist of commit 7e935e5, mapped
                                   in a new order
+r27    3,164        -             write control in column C's gap,
+                                  counted by name (run r26's database
+                                  gives 2,867 that way)
+r28    3,052        734           region sized for its cells, counted
+                                  by name
 =====  ===========  ============  =====================================
 
