@@ -186,3 +186,31 @@ The placed databases of runs r27 and r28 are ``images/r27_place.png`` and
 region over most of column C's gap; in run r28 it takes the gap's south
 part, level with the crossing, and the gather logic fills the rest as in
 run r26.
+
+The control strip's registers (``3_place.odb``, range of y in um) show the
+same kind of move as the write control did. No script arranges the strip
+along its height, and the hazard bits and the age matrix went from its
+middle in run r26 to its south end in run r28, away from the ALU entries
+and the link register:
+
+==========================================  ===========  ===========
+Registers                                   run r26      run r28
+==========================================  ===========  ===========
+``u_intake.link_data``                      136 to 285   82 to 243
+``u_scoreboard.alu_hazard``                 175 to 220   6 to 62
+``u_scoreboard.send_hazard``                130 to 171   27 to 66
+``u_scoreboard.alu_reg``                    227 to 276   242 to 259
+``u_scoreboard.slot_start``                 7 to 74      143 to 201
+``u_arbiter.age``                           121 to 200   6 to 85
+==========================================  ===========  ===========
+
+What is open
+------------
+
+- Routed and sign-off figures of run r28: detailed route was running when
+  this record was committed.
+- Setup at func/SS on the enqueue hazard check. The next fix is a place for
+  the scoreboard's hazard bits, its slot and ALU tables, the arbiter and
+  the intake's link register in the control strip, level with the west
+  pins, held as the write control is and judged at the clock tree.
+- Layer RC correlation, as before.
