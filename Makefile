@@ -45,7 +45,7 @@ ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl
 	four-state test-four-state test-gather-bytes scan-shift test-scan-shift handoff signoff own-checks \
 	check-final test-check-final scan-shift-final rc-correlation test-rc-correlation stage-margin \
 	test-stage-margin clock-report test-clock-report handoff-check test-handoff-check \
-	ir-placed pin_order ci function early picture clean eco-cells FORCE
+	ir-placed pin_order ci function early picture clean eco-cells eco-route FORCE
 all: place
 
 # Content stamps
@@ -152,6 +152,14 @@ eco-cells: $(RESULTS)/5_route.odb
 	@echo "== routed ECO with new cells"
 	rm -f $(RESULTS)/5_4_eco_cells.odb
 	$(ORFS) NUM_CORES=$(ECO_CELLS_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_cells.tcl RUN_LOG_NAME_STEM=5_4_eco_cells
+
+# Route the nets of the router's markers again
+# Not part of the chain to the final stage: its router holds the whole block
+# in memory and sweeps the whole die at every pass, as a full route does.
+eco-route: $(RESULTS)/5_3_fillcell.odb
+	@echo "== routed ECO of the markers' nets"
+	rm -f $(RESULTS)/5_4_eco_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -1088,10 +1088,13 @@ global route    the repaired clock tree; its repair keeps a 10% slew margin,
 detailed route  a global route without overflow; an M3 blockage over the
                 last M3 track outside any macro pin edge that lies 27 to
                 32 nm from it (``flow/drt_pre.tcl``, which finds the edges
-                from the tracks and VIA23); at most 30 passes, then the
-                routed ECO on the extracted wires, which swaps Vt flavours
-                for setup, hold (the launching flip-flop too) and slew
-                without moving a pin, and reads the
+                from the tracks and VIA23); at most 30 passes
+routed ECO      on the extracted wires, Vt swaps for setup (flip-flops with
+                20 ps of hold slack on every pin too), a slower flavour for
+                the leaf clock buffer of a register that still misses
+                setup, Vt swaps for hold (the launching flip-flop too) and
+                slew, none of which moves a pin (``flow/eco.tcl``). The
+                ECO reads the
                 constraints again once the routed parasitics are in, so
                 that the port budgets count from the register that
                 sign-off chooses on the routed tree. The ECO with new cells

@@ -56,6 +56,11 @@ proc report_slacks {label} {
 report_slacks before
 set hold_before [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
 
+# Sum the setup misses
+proc tns_ps {corner} {
+    return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]
+}
+
 # Tell whether hold got worse at either corner
 proc hold_lost {reference tolerance} {
     foreach corner {slow fast} {
@@ -83,16 +88,32 @@ puts [format "eco: %d of %d standard cells are SLVT (%.1f%%)" $slvt $cells [expr
 # The kit's LVT, RVT and SLVT cells differ only in their implant layers, so a
 # swap leaves every pin and wire where it is and the extracted parasitics
 # stay true. Cells whose pins have less than 20 ps of hold slack are left
-# alone, because a faster cell there would open a hold miss. Flip-flops and
-# clock gates stay as they are: their hold risk lies on the paths that they
-# launch or clock, which the pin's own slack does not show. In run r11,
-# which swapped both, slow-corner hold went from -14.9 to -26.7 ps while the
-# check below compared only the worse of the two corners.
+# alone, because a faster cell there would open a hold miss. A flip-flop's
+# hold risk lies on every path that it launches or captures, which the slack
+# of the pin on the path does not show, so a flip-flop is taken only when
+# each of its pins has 20 ps of hold slack. In run r11, which swapped
+# flip-flops on the path pin's slack alone, slow-corner hold went from -14.9
+# to -26.7 ps. Clock gates and latches stay as they are.
+proc flop_swap_safe {db_inst} {
+    foreach iterm [$db_inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} continue
+        set pin [get_pins -quiet [$db_inst getName]/[$mterm getName]]
+        if {[llength $pin] == 0} continue
+        set hold [get_property $pin slack_min]
+        if {$hold ne "INF" && [sta::time_ui_sta $hold] < 20e-12} { return 0 }
+    }
+    return 1
+}
+# Each round takes the worst paths again after the last round's swaps, so the
+# rounds go on while swaps are found. The swaps aim 2 ps over zero, as the
+# hold swaps below do.
+set setup_target 2
 set swapped 0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 20} {incr round} {
     set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
     set round_swaps {}
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
         -group_path_count 500 -endpoint_path_count 1]
     if {[llength $paths] == 0} break
 
@@ -112,7 +133,8 @@ for {set round 1} {$round <= 5} {incr round} {
         set pin [get_pins $pin_name]
         set db_inst [sta::sta_to_db_inst [$pin instance]]
         set name [[$db_inst getMaster] getName]
-        if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $name]} continue
+        if {[regexp {^(ASYNC|DHL|DLL|ICG)} $name]} continue
+        if {[regexp {^(DFF|SDF)} $name] && ![flop_swap_safe $db_inst]} continue
         if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} continue
         set master [[ord::get_db] findMaster $faster]
         if {$master eq "NULL"} continue
@@ -145,6 +167,106 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts [format "eco: %d cells swapped, %d of %d standard cells now SLVT (%.1f%%)" \
     $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Clock early capture registers later
+# Where a path still misses at a register whose leaf clock buffer has a
+# slower flavour, that buffer is swapped, so that its registers are clocked a
+# few ps later and the path gains as much. The buffer keeps its pins and
+# wires, as the cells above do. Only leaf buffers that drive flip-flops
+# alone are taken, and only where each of those flip-flops has 10 ps of hold
+# slack at its inputs and 50 ps of setup slack on the paths that it launches.
+# A slower leaf buffer adds a few ps, and the scan inputs of the hazard
+# registers had 15 to 17 ps of hold slack in run r28, so the hold floor is
+# lower than the swaps' above; a round that costs setup or hold is taken
+# back whole.
+proc leaf_driver {db_inst} {
+    set clock_pin [$db_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return NULL }
+    set driver NULL
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            return NULL
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return NULL }
+    return $driver
+}
+proc leaf_delay_safe {driver} {
+    set net [[$driver findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set flop [$iterm getInst]
+        foreach pin_iterm [$flop getITerms] {
+            set mterm [$pin_iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} continue
+            set pin [get_pins -quiet [$flop getName]/[$mterm getName]]
+            if {[llength $pin] == 0} continue
+            if {[$mterm getIoType] eq "INPUT"} {
+                set slack [get_property $pin slack_min]
+                set floor 10e-12
+            } else {
+                set slack [get_property $pin slack_max]
+                set floor 50e-12
+            }
+            if {$slack ne "INF" && [sta::time_ui_sta $slack] < $floor} { return 0 }
+        }
+    }
+    return 1
+}
+set delayed 0
+for {set round 1} {$round <= 4} {incr round} {
+    set round_setup [list [slack_ps max slow] [tns_ps slow]]
+    set round_hold [dict create slow [slack_ps min slow] fast [slack_ps min fast]]
+    set round_swaps {}
+
+    # Pick the buffers first
+    set captures [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+        -group_path_count 500 -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[$endpoint is_top_level_port]} continue
+        set db_inst [sta::sta_to_db_inst [$endpoint instance]]
+        dict set captures [$db_inst getName] $db_inst
+    }
+    set picks [dict create]
+    foreach db_inst [dict values $captures] {
+        set driver [leaf_driver $db_inst]
+        if {$driver eq "NULL" || [dict exists $picks [$driver getName]]} continue
+        set driver_name [[$driver getMaster] getName]
+        if {[regsub {_ASAP7_75t_SL$} $driver_name {_ASAP7_75t_L} slower] == 0
+            && [regsub {_ASAP7_75t_L$} $driver_name {_ASAP7_75t_R} slower] == 0} continue
+        set master [[ord::get_db] findMaster $slower]
+        if {$master eq "NULL" || ![leaf_delay_safe $driver]} continue
+        dict set picks [$driver getName] [list $driver $master]
+    }
+    dict for {name pick} $picks {
+        lassign $pick driver master
+        if {[string match *_ASAP7_75t_SL [[$driver getMaster] getName]]} { incr slvt -1 }
+        lappend round_swaps [list $driver [$driver getMaster]]
+        $driver swapMaster $master
+        puts "eco: leaf clock buffer $name now [$master getName]"
+    }
+    if {[llength $round_swaps] == 0} break
+
+    # Take back a round that cost setup or hold
+    lassign $round_setup wns_before tns_before
+    if {[slack_ps max slow] < $wns_before - 0.05 || [tns_ps slow] < $tns_before - 1.0
+        || [hold_lost $round_hold 0.05]} {
+        foreach swap $round_swaps {
+            lassign $swap driver master
+            $driver swapMaster $master
+            if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+        }
+        puts [format "eco: clock round %d cost setup or hold, %d swaps taken back" $round [llength $round_swaps]]
+        break
+    }
+    puts [format "eco: clock round %d, %d leaf buffers slowed, setup slack %.1f ps, total %.3f ns" \
+        $round [llength $round_swaps] [slack_ps max slow] [expr {[tns_ps slow] / 1000.0}]]
+    incr delayed [llength $round_swaps]
+}
+puts "eco: $delayed leaf clock buffers slowed"
 
 # Swap hold paths to RVT
 # A slower flavour of the same cell lengthens a short path without a new cell
@@ -180,9 +302,6 @@ proc launch_swap_safe {db_inst} {
 # database differs from this one by about a tenth of a ps (run r21: -1.5 ps
 # here, -1.4 ps at sign-off) and a path at +0.2 ps is not met with room.
 set hold_target 2
-proc tns_ps {corner} {
-    return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]
-}
 set slowed 0
 for {set round 1} {$round <= 5} {incr round} {
     set round_setup [list [slack_ps max slow] [tns_ps slow]]

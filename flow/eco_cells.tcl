@@ -335,75 +335,7 @@ eco_cells::step_done global_route
 # again after it. Wires within ECO_CELLS_ROUTED_REACH (0.5 um unless set) of
 # a new, resized or moved cell stay ROUTED, so that the router can clear
 # markers beside those cells.
-proc wire_statuses {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set statuses {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-            set status [$decoder getWireType]
-            if {$status ni $statuses} { lappend statuses $status }
-        }
-    }
-    return $statuses
-}
-proc wire_near {wire bins size} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-            set last {}
-            continue
-        }
-        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
-        lassign [$decoder getPoint] x y
-        if {$last eq ""} { set last [list $x $y] }
-        lassign $last last_x last_y
-        set x1 [expr {min($x, $last_x)}]
-        set y1 [expr {min($y, $last_y)}]
-        set x2 [expr {max($x, $last_x)}]
-        set y2 [expr {max($y, $last_y)}]
-        set last [list $x $y]
-        for {set bin_x [expr {$x1 / $size}]} {$bin_x <= $x2 / $size} {incr bin_x} {
-            for {set bin_y [expr {$y1 / $size}]} {$bin_y <= $y2 / $size} {incr bin_y} {
-                if {![dict exists $bins $bin_x,$bin_y]} continue
-                foreach box [dict get $bins $bin_x,$bin_y] {
-                    lassign $box box_x1 box_y1 box_x2 box_y2
-                    if {$x1 <= $box_x2 && $x2 >= $box_x1 && $y1 <= $box_y2 && $y2 >= $box_y1} { return 1 }
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# Set the wire status through DEF
-# A plain read_def refuses a loaded block, and read_def -incremental skips
-# wires. read_def -floorplan_initialize replaces the wires of the nets in its
-# file and leaves the rest of the block alone, so the file holds only the
-# nets that change.
-proc set_wire_status {names status stem} {
-    set block [ord::get_db_block]
-    set list_file [file join $::env(OBJECTS_DIR) $stem.txt]
-    set def_in [file join $::env(OBJECTS_DIR) ${stem}_in.def]
-    set def_out [file join $::env(OBJECTS_DIR) $stem.def]
-    set handle [open $list_file w]
-    puts $handle [join $names \n]
-    close $handle
-    write_def $def_in
-    puts [exec python3 [file join $::env(PROJECT_ROOT) flow eco_wire_status.py] $def_in $def_out $status $list_file]
-    read_def -floorplan_initialize $def_out
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_statuses [$net getWire]] ne $status} {
-            error "eco_cells: net $name did not come back from $def_out with a $status wire"
-        }
-    }
-    file delete $def_in $def_out
-}
+source [file join $::env(PROJECT_ROOT) flow eco_wires.tcl]
 
 # Find the wires near the changed cells
 set routed_reach 0.5

@@ -1,0 +1,159 @@
+# Routed ECO, nets with router markers
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set input [file join $::env(RESULTS_DIR) 5_3_fillcell.odb]
+set output [file join $::env(RESULTS_DIR) 5_4_eco_route.odb]
+source [file join $::env(PROJECT_ROOT) flow eco_wires.tcl]
+
+# Read the markers that detailed route left
+# Each marker names the nets whose shapes meet in it. A bank named as a
+# source has only its obstruction there, so only the nets are taken.
+set route_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $route_report]} {
+    error "eco_route: no detailed-route report at $route_report"
+}
+set handle [open $route_report]
+set text [read $handle]
+close $handle
+set markers_before 0
+set names [dict create]
+set boxes {}
+foreach line [split $text \n] {
+    if {[string match "violation type:*" $line]} {
+        incr markers_before
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                dict set names $name 1
+            } elseif {![regexp {^(inst|obs|pin|bterm|iterm):} $source]} {
+                error "eco_route: source '$source' of a marker not understood"
+            }
+        }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+}
+if {[llength $boxes] != $markers_before} {
+    error "eco_route: $markers_before markers but [llength $boxes] boxes in $route_report"
+}
+puts "eco_route: $markers_before markers left by detailed route, [dict size $names] nets named in them"
+if {$markers_before == 0} {
+    puts "eco_route: nothing to route again"
+    file copy -force $input $output
+    exit
+}
+
+# Take the wires off the named nets
+# The incremental global route gives guides only to nets whose connections
+# change, so one pin of each net is taken off and put back.
+source [file join $::env(PROJECT_ROOT) flow fastroute.tcl]
+global_route -start_incremental
+set nets {}
+foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: net $name of a marker is not in the block"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        error "eco_route: marker on supply net $name, which this stage does not route"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend nets $net
+}
+global_route -end_incremental -allow_congestion
+puts "eco_route: wires taken off [llength $nets] nets, which have new guides"
+
+# Freeze the wires away from the markers
+# From its fourth pass on the router may rip up and move any ROUTED wire
+# beside a marker, but never a FIXED one. Wires within 1 um of a marker stay
+# ROUTED, so that the router can move them to make room, and every other
+# wire is FIXED for the route and ROUTED again after it.
+set reach [expr {round(1.0 * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set bins [dict create]
+foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu) - $reach}]
+    set y1 [expr {round($y1 * $dbu) - $reach}]
+    set x2 [expr {round($x2 * $dbu) + $reach}]
+    set y2 [expr {round($y2 * $dbu) + $reach}]
+    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+            dict lappend bins $bin_x,$bin_y [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+set near {}
+set fixed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    if {[wire_statuses $wire] ne "ROUTED"} {
+        error "eco_route: net [$net getName] has a wire that is not ROUTED ([wire_statuses $wire])"
+    }
+    if {[wire_near $wire $bins $bin_size]} {
+        lappend near [$net getName]
+    } else {
+        lappend fixed [$net getName]
+    }
+}
+puts [format "eco_route: %d wires fixed, %d left routed within 1 um of a marker" \
+    [llength $fixed] [llength $near]]
+set_wire_status $fixed FIXED 5_4_eco_route_fixed
+
+# Drop the guides of the fixed nets
+# The router takes every net that has guides through track assignment and
+# its first pass, and the database keeps those of the whole global route.
+foreach name $fixed {
+    [$block findNet $name] clearGuides
+}
+
+# Route the named nets again
+set_propagated_clock [all_clocks]
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_route_drc.rpt] -verbose 1 {*}$route_args
+set markers_after [drt::detailed_route_num_drvs]
+puts "eco_route: $markers_after markers after the route, $markers_before before"
+
+# Keep the better database
+# A route that leaves as many markers as before, or more, is dropped, and the
+# stage passes the routed database on as it was.
+if {$markers_after >= $markers_before} {
+    puts "eco_route: the route did not reduce the markers, the routed database is passed on unchanged"
+    file copy -force $input $output
+    exit
+}
+foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+        error "eco_route: net [$net getName] has no wire after the route"
+    }
+}
+set still_fixed {}
+foreach name $fixed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" && "FIXED" in [wire_statuses [$net getWire]]} {
+        lappend still_fixed $name
+    }
+}
+if {[llength $still_fixed]} {
+    set_wire_status $still_fixed ROUTED 5_4_eco_route_routed
+}
+if {![design_is_routed]} {
+    error "eco_route: unrouted nets after the route"
+}
+orfs_write_db $output
