@@ -9,10 +9,10 @@ given in the Carronade-TA interface, and the internal plan in the
 Carronade-TA specification.
 
 The figures below come from run r18, the run of release 1.0, unless a line
-says otherwise; the clock section and the port budgets give run r26's, the
-last run that reached sign-off (record r26), which kept run r18's outline, pins and grid and
-added keep-outs beside the macros' pin edges inside the block. The design is
-not yet signed off.
+says otherwise; the clock section and the port budgets give run e28's, the
+last run that reached sign-off (record e28), which kept run r18's outline,
+pins and grid and added keep-outs beside the macros' pin edges inside the
+block. The design is not yet signed off.
 
 Views
 -----
@@ -1018,15 +1018,15 @@ functional mode and ``scan_clk`` at 10 ns in the shift mode, through one
 clock tree. The block has no generated or asynchronous clock.
 
 =============================================  ======  ======  ======
-Figure (ps, run r26)                           SS      TT      FF
+Figure (ps, run e28)                           SS      TT      FF
 =============================================  ======  ======  ======
-flip-flop insertion delay, least               425.2   -       243.1
-flip-flop insertion delay, mean                465.2   -       261.7
-flip-flop insertion delay, greatest            494.0   -       288.8
-mean clock arrival at the port registers       458.3   329.7   258.2
-largest port register offset from that mean    19.0    16.0    14.6
-clock tree path of the Liberty view, min       328.8   253.9   207.9
-clock tree path of the Liberty view, max       439.2   331.0   274.0
+flip-flop insertion delay, least               451.4   -       247.9
+flip-flop insertion delay, mean                490.7   -       273.4
+flip-flop insertion delay, greatest            549.4   -       330.3
+mean clock arrival at the port registers       483.9   346.3   270.0
+largest port register offset from that mean    37.1    26.0    22.2
+clock tree path of the Liberty view, min       345.9   262.3   211.1
+clock tree path of the Liberty view, max       487.2   378.7   317.2
 =============================================  ======  ======  ======
 
 The clock report measures the flip-flops' insertion delay at SS and FF only.
@@ -1034,12 +1034,12 @@ The Liberty rows give the least of the rising and falling values of the
 minimum path and the greatest of the maximum path.
 
 Quote the block to your clock tree with the mean clock arrival at its port
-registers as the latency of ``clk``: 458.3 ps at SS, 329.7 ps at TT and
-258.2 ps at FF (run r26). The port budgets below count from that arrival, so
+registers as the latency of ``clk``: 483.9 ps at SS, 346.3 ps at TT and
+270.0 ps at FF (run e28). The port budgets below count from that arrival, so
 a tree that balances ``clk`` with this latency sees the budgets as they are
 specified. Each port register may be clocked up to 62.5 ps from the mean, and
-in run r26 every one of the 1,040 port registers was within 19.0 ps of it.
-The flip-flop skew of 68.8 ps at SS and 45.7 ps at FF is internal to the
+in run e28 every one of the 1,042 port registers was within 37.1 ps of it.
+The flip-flop skew of 98.0 ps at SS and 82.4 ps at FF is internal to the
 block, inside its own bound of 100 ps.
 
 Reset
@@ -1092,16 +1092,13 @@ must not change before that arrival. In functional mode it must be a constant
 0. The block's own side, from the pin to every SE pin and clock-gate test
 enable, is timed against ``scan_clk`` by the shift mode's sign-off.
 
-In run r26 hold is met at every corner in both modes (+2.4 ps at FF), and
-setup is met in shift mode and at TT and FF. At SS setup misses by 49.9 ps on
-41 paths inside the block, from the writeback port register
-``u_wb_port.push_dword_en[1]`` to the scoreboard. The shift mode's sign-off
-met every path from scan_en. Every input has a port buffer, and the
-floorplan check holds it. The current netlist (run r28) has no sign-off
-figure yet, and at global route its worst paths, -66.2 ps at SS, run from
-the intake's link register to the scoreboard, again inside the block. The
-misses are the block's to repair, and they do not change what you must
-meet.
+In run e28 setup and hold are met at every corner in both modes: setup by
+0.7 ps at SS in the functional mode, on paths inside the block from the
+write scheduler to the scoreboard, and hold by 3.1 ps at SS and 4.3 ps at
+FF. The shift mode's sign-off met every path from scan_en. Every input has
+a port buffer, and the floorplan check holds it. The block is not signed
+off, because its routing has four markers inside it (three shorts at one
+macro's pin edge); they do not change what you must meet.
 
 Operating modes
 ---------------

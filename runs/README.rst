@@ -258,13 +258,18 @@ r27    e1575b0  global route,    -5.2      -          -4.9    613       -      -
                 region sized
                 with the
                 blockages
-r28    0582cd3  detailed route   -66.2     -          +10.0   0         -      -           -
-                running at the   (global              ps
-                commit, whole    route)
-                make signoff,
+r28    0582cd3  sign-off, whole  -7.9      -0.041     +3.1    0         4      73,224      10,391
+                make signoff,                         ps
                 write region
                 sized for its
-                cells
+                cells, 3 shorts
+e28    35407df  sign-off,        +0.7      0          +3.1    0         4      73,224      10,391
+                routed ECO on                         ps
+                run r28's
+                database, leaf
+                clock buffers
+                slowed, 3
+                shorts
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -340,6 +345,10 @@ Records:
   write buffers' gate enables freed from the bus claim, with run r27, the
   region sized with the blockages and stopped in global route, and probes
   p40, p40a and p40b, three forms of the region (``r28_write_control.rst``)
+- e28: the routed ECO on run r28's database, with the setup rounds until no
+  swap is found, slower leaf clock buffers for early capture registers, and
+  the reroute of the markers' nets tried outside the chain
+  (``e28_routed_eco.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 

@@ -207,8 +207,8 @@ Registers                                   run r26      run r28
 What is open
 ------------
 
-- Routed and sign-off figures of run r28: detailed route was running when
-  this record was committed.
+- Run r28's detailed route and sign-off are in record e28, which also
+  takes up its last setup misses.
 - Setup at func/SS on the enqueue hazard check. The next fix is a place for
   the scoreboard's hazard bits, its slot and ALU tables, the arbiter and
   the intake's link register in the control strip, level with the west
