@@ -105,7 +105,7 @@ hold at SS / TT / FF                   +3.1 / +7.8 /   +3.1 / +7.8 /
                                        +4.3 ps         +4.3 ps
 setup in shift mode at SS              +559.8 ps       +559.8 ps
 flip-flop clock skew, SS / FF          98.0 / 82.4 ps  98.0 / 82.4 ps
-port registers from their mean, SS    37.0 ps         37.1 ps
+port registers from their mean, SS     37.0 ps         37.1 ps
 SLVT share after the ECO               11.0%           11.0%
 router markers                         4               4
 LVS shorts                             3               3
@@ -126,4 +126,12 @@ What is open
 - The four router markers and the three LVS shorts at thread 1's odd bank.
   A router on the whole block cannot take them up within this machine's
   memory and time, so the fix belongs before or in the full detailed route.
+  Two of the seven nets cross column B at the bank's height on their way
+  from column C to channel AB, where the bank's own read data needs M5 and
+  M6 to leave its pins: thread 5's ``rdata[132]``, from its bank at x 127.1
+  um to a thread multiplexer gate (AO22) at x 86.7 y 201.2 um, and
+  ``net37541``, from a buffer in column C's gap at x 127.3 y 189.5 um to
+  one in channel AB at x 86.7 y 211.1 um. The thread multiplexer of column
+  C's threads belongs to the east region by the plan, so these gates stand
+  in channel AB by global placement alone, as the write control did.
 - Layer RC correlation, as before.
