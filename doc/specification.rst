@@ -1105,7 +1105,12 @@ routed ECO      on the extracted wires, Vt swaps for setup (flip-flops with
                 the whole die in its first pass; on this block it grew past
                 39 GB in the first 30% of that pass on four threads (probe
                 p23), so it cannot finish here, and a block of this size must
-                repair hold and slew before detailed route.
+                repair hold and slew before detailed route. The route of the
+                markers' nets alone (``make eco-route``, with every other
+                wire FIXED) sweeps the die in the same way: its first pass
+                took 30 minutes at 40.6 GB on four threads and its second
+                swept the die again (record e28), so it stays outside the
+                chain as well.
 final           extraction and GDS, then the own checks, the sign-off
                 command and the hand-off views
 ==============  ================================================================

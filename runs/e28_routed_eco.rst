@@ -133,5 +133,10 @@ What is open
   ``net37541``, from a buffer in column C's gap at x 127.3 y 189.5 um to
   one in channel AB at x 86.7 y 211.1 um. The thread multiplexer of column
   C's threads belongs to the east region by the plan, so these gates stand
-  in channel AB by global placement alone, as the write control did.
+  in channel AB by global placement alone, as the write control did. In
+  run r28's placed database 103 to 184 of the 512 read data loads of each
+  of column C's four banks (the read-modify-write merge and the thread
+  multiplexer) stand in channel AB, against none of columns A and B's
+  loads in column C or the east region. The next fix is a region that holds
+  column C's read cone to the east region, judged at global route.
 - Layer RC correlation, as before.
