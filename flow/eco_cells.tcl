@@ -348,35 +348,15 @@ if {![string is double -strict $routed_reach] || $routed_reach < 0} {
 set dbu [$block getDbUnitsPerMicron]
 set bloat [expr {round($routed_reach * $dbu)}]
 set bin_size [expr {5 * $dbu}]
-set bins [dict create]
+set grown {}
 foreach inst [concat $changed $moved] {
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $bloat}]
-    set y1 [expr {[$box yMin] - $bloat}]
-    set x2 [expr {[$box xMax] + $bloat}]
-    set y2 [expr {[$box yMax] + $bloat}]
-    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
-        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
-            dict lappend bins $bin_x,$bin_y [list $x1 $y1 $x2 $y2]
-        }
-    }
+    lappend grown [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
 }
 
 # Sort the standing wires
-set near {}
-set fixed {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    if {[wire_statuses $wire] ne "ROUTED"} {
-        error "eco_cells: net [$net getName] has a wire that is not ROUTED ([wire_statuses $wire])"
-    }
-    if {[wire_near $wire $bins $bin_size]} {
-        lappend near [$net getName]
-    } else {
-        lappend fixed [$net getName]
-    }
-}
+lassign [sort_wires [box_bins $grown $bin_size] $bin_size] near fixed
 set handle [open [file join $::env(REPORTS_DIR) 5_4_eco_cells_near.txt] w]
 puts $handle [join $near \n]
 close $handle
@@ -393,15 +373,7 @@ eco_cells::step_done freeze_wires
 # ones near the changed cells may be moved to clear markers from the fourth
 # pass on. The flow's own settings apply.
 set_propagated_clock [all_clocks]
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [route_args]
 # Route again where a pin lost its access
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, once a new cell stands beside it (run e18, ten minutes in). The
@@ -441,16 +413,7 @@ set markers [drt::detailed_route_num_drvs]
 # Set the fixed wires back to ROUTED
 # Later stages must see an ordinary routed database. A wire taken off for
 # DRT-1231 was routed again by the router and is ROUTED already.
-set still_fixed {}
-foreach name $fixed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL" && "FIXED" in [wire_statuses [$net getWire]]} {
-        lappend still_fixed $name
-    }
-}
-if {[llength $still_fixed]} {
-    set_wire_status $still_fixed ROUTED 5_4_eco_cells_routed
-}
+release_wires $fixed 5_4_eco_cells_routed
 set not_routed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

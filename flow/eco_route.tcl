@@ -77,33 +77,13 @@ puts "eco_route: wires taken off [llength $nets] nets, which have new guides"
 # wire is FIXED for the route and ROUTED again after it.
 set reach [expr {round(1.0 * $dbu)}]
 set bin_size [expr {5 * $dbu}]
-set bins [dict create]
+set grown {}
 foreach box $boxes {
     lassign $box x1 y1 x2 y2
-    set x1 [expr {round($x1 * $dbu) - $reach}]
-    set y1 [expr {round($y1 * $dbu) - $reach}]
-    set x2 [expr {round($x2 * $dbu) + $reach}]
-    set y2 [expr {round($y2 * $dbu) + $reach}]
-    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
-        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
-            dict lappend bins $bin_x,$bin_y [list $x1 $y1 $x2 $y2]
-        }
-    }
+    lappend grown [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+        [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
 }
-set near {}
-set fixed {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    if {[wire_statuses $wire] ne "ROUTED"} {
-        error "eco_route: net [$net getName] has a wire that is not ROUTED ([wire_statuses $wire])"
-    }
-    if {[wire_near $wire $bins $bin_size]} {
-        lappend near [$net getName]
-    } else {
-        lappend fixed [$net getName]
-    }
-}
+lassign [sort_wires [box_bins $grown $bin_size] $bin_size] near fixed
 puts [format "eco_route: %d wires fixed, %d left routed within 1 um of a marker" \
     [llength $fixed] [llength $near]]
 set_wire_status $fixed FIXED 5_4_eco_route_fixed
@@ -117,16 +97,7 @@ foreach name $fixed {
 
 # Route the named nets again
 set_propagated_clock [all_clocks]
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_route_drc.rpt] -verbose 1 {*}$route_args
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_route_drc.rpt] -verbose 1 {*}[route_args]
 set markers_after [drt::detailed_route_num_drvs]
 puts "eco_route: $markers_after markers after the route, $markers_before before"
 
@@ -143,16 +114,9 @@ foreach net $nets {
         error "eco_route: net [$net getName] has no wire after the route"
     }
 }
-set still_fixed {}
-foreach name $fixed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL" && "FIXED" in [wire_statuses [$net getWire]]} {
-        lappend still_fixed $name
-    }
-}
-if {[llength $still_fixed]} {
-    set_wire_status $still_fixed ROUTED 5_4_eco_route_routed
-}
+
+# Set the fixed wires back to ROUTED
+release_wires $fixed 5_4_eco_route_routed
 if {![design_is_routed]} {
     error "eco_route: unrouted nets after the route"
 }

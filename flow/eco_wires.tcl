@@ -73,3 +73,68 @@ proc set_wire_status {names status stem} {
     }
     file delete $def_in $def_out
 }
+
+# Bin boxes for wire_near
+# The boxes are in database units, already grown by any reach.
+proc box_bins {boxes bin_size} {
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+            for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+                dict lappend bins $bin_x,$bin_y $box
+            }
+        }
+    }
+    return $bins
+}
+
+# Sort the routed nets into those near the binned boxes and the rest
+# Every wire must be ROUTED, so that the statuses set later can be undone.
+proc sort_wires {bins bin_size} {
+    set near {}
+    set far {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set wire [$net getWire]
+        if {[wire_statuses $wire] ne "ROUTED"} {
+            error "eco: net [$net getName] has a wire that is not ROUTED ([wire_statuses $wire])"
+        }
+        if {[wire_near $wire $bins $bin_size]} {
+            lappend near [$net getName]
+        } else {
+            lappend far [$net getName]
+        }
+    }
+    return [list $near $far]
+}
+
+# Collect the detailed router's settings of the flow
+proc route_args {} {
+    set flags {}
+    append_env_var flags dbProcessNode -db_process_node 1
+    append_env_var flags OR_SEED -or_seed 1
+    append_env_var flags OR_K -or_k 1
+    append_env_var flags VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var flags VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var flags DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var flags REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var flags DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    return $flags
+}
+
+# Set the listed nets' FIXED wires back to ROUTED
+# A wire that the router took up and laid again is ROUTED already.
+proc release_wires {names stem} {
+    set block [ord::get_db_block]
+    set still_fixed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL" && "FIXED" in [wire_statuses [$net getWire]]} {
+            lappend still_fixed $name
+        }
+    }
+    if {[llength $still_fixed]} {
+        set_wire_status $still_fixed ROUTED $stem
+    }
+}
