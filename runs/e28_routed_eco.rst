@@ -137,6 +137,10 @@ What is open
   run r28's placed database 103 to 184 of the 512 read data loads of each
   of column C's four banks (the read-modify-write merge and the thread
   multiplexer) stand in channel AB, against none of columns A and B's
-  loads in column C or the east region. The next fix is a region that holds
-  column C's read cone to the east region, judged at global route.
+  loads in column C or the east region. Run r26's placed database had 155
+  to 185 and its route had no marker, so the crossing is not shown to be
+  the cause; what differs at this bank between runs r26 and r28 was not
+  traced. A region that holds column C's read cone to the east region
+  would take that traffic off column B's pin edges, judged at global
+  route.
 - Layer RC correlation, as before.
