@@ -139,8 +139,11 @@ What is open
   multiplexer) stand in channel AB, against none of columns A and B's
   loads in column C or the east region. Run r26's placed database had 155
   to 185 and its route had no marker, so the crossing is not shown to be
-  the cause; what differs at this bank between runs r26 and r28 was not
-  traced. A region that holds column C's read cone to the east region
+  the cause. Along the bank's pin edge (x 90.5 to 92.5 um, y 195 to 240
+  um, counted in each run's routed DEF) run r28 has 1,051 nets against
+  1,001, and 36% more M2 vias (451 against 332), 23% more M5 vias (308
+  against 250) and 7% more M6 wire pieces (734 against 686); why the edge
+  is busier in run r28 was not traced further. A region that holds column C's read cone to the east region
   would take that traffic off column B's pin edges, judged at global
   route.
 - Layer RC correlation, as before.
