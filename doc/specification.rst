@@ -1107,10 +1107,11 @@ routed ECO      on the extracted wires, Vt swaps for setup (flip-flops with
                 p23), so it cannot finish here, and a block of this size must
                 repair hold and slew before detailed route. The route of the
                 markers' nets alone (``make eco-route``, with every other
-                wire FIXED) sweeps the die in the same way: its first pass
-                took 30 minutes at 40.6 GB on four threads and its second
-                swept the die again (record e28), so it stays outside the
-                chain as well.
+                wire FIXED) sweeps the die in the same way in its first
+                two passes, 30 and 27 minutes at up to 41 GB on four
+                threads, and on run r28 it ended with more markers than it
+                started from (record e28), so it stays outside the chain as
+                well.
 final           extraction and GDS, then the own checks, the sign-off
                 command and the hand-off views
 ==============  ================================================================

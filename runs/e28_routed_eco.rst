@@ -21,9 +21,9 @@ pins meet the read data of thread 5's odd bank on its way west::
     Viol/Layer          M4     M6
     Short                1      3
 
-Run r28's final stage and sign-off ran at the start of this work, from the
-same build folder. The sign-off ended SIGNOFF FAIL with 25 checks passed
-and three failed:
+Run r28's final stage and sign-off ran later from the same build folder,
+since the first attempt was cut off during the final stage's extraction.
+The sign-off ended SIGNOFF FAIL with 25 checks passed and three failed:
 
 - ``slack``: -7.865 ps at func/SS on 9 of 18,826 endpoints, -0.041 ns in
   all, from ``u_wb_buffer.g_entry[5].target[9]`` to
@@ -83,11 +83,24 @@ markers, takes the wires off the nets that they name, gives those nets new
 guides by incremental global route, sets every wire farther than 1 um
 from a marker FIXED and routes again. On run r28's database it named 7
 nets, fixed 77,066 wires and left 208 routed. The router still loaded the
-whole block and swept the whole die: its first pass took 29 min 55 s on
-four threads, peaked at 40.6 GB and ended with 297 markers on M3 to M7,
-mostly shorts, along the new routes of the seven nets. Its second pass
-swept the die at the same rate and was stopped at 20% when another stage
-took the rest of the memory. The script is not part of the chain to the
+whole block and swept the whole die in its first two passes: the first
+took 29 min 55 s on four threads, peaked at 40.6 GB and ended with 297
+markers on M3 to M7, mostly shorts, along the new routes of the seven
+nets, and the second took 27 minutes and left 47. The later passes took
+under two minutes each, and the markers went 22, 15, 15 and then stayed
+at 5 from the sixth pass on, one more than the route had started from::
+
+    [INFO DRT-0199]   Number of violations = 297.
+    [INFO DRT-0199]   Number of violations = 47.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 5.
+
+Only the wires within 1 um of a marker were free to move, and a wider
+reach was not tried. The script
+keeps a route only when it leaves fewer markers than before, so it would
+pass run r28's database on unchanged; it is not part of the chain to the
 final stage, and run e28 keeps run r28's four markers.
 
 Figures
@@ -143,7 +156,7 @@ What is open
   um, counted in each run's routed DEF) run r28 has 1,051 nets against
   1,001, and 36% more M2 vias (451 against 332), 23% more M5 vias (308
   against 250) and 7% more M6 wire pieces (734 against 686); why the edge
-  is busier in run r28 was not traced further. A region that holds column C's read cone to the east region
-  would take that traffic off column B's pin edges, judged at global
-  route.
+  is busier in run r28 was not traced further. A region that holds column
+  C's read cone to the east region would take that traffic off column B's
+  pin edges, judged at global route.
 - Layer RC correlation, as before.
