@@ -72,10 +72,18 @@ puts "eco_route: wires taken off [llength $nets] nets, which have new guides"
 
 # Freeze the wires away from the markers
 # From its fourth pass on the router may rip up and move any ROUTED wire
-# beside a marker, but never a FIXED one. Wires within 1 um of a marker stay
-# ROUTED, so that the router can move them to make room, and every other
-# wire is FIXED for the route and ROUTED again after it.
-set reach [expr {round(1.0 * $dbu)}]
+# beside a marker, but never a FIXED one. Wires within ECO_ROUTE_REACH (1 um
+# unless set) of a marker stay ROUTED, so that the router can move them to
+# make room, and every other wire is FIXED for the route and ROUTED again
+# after it.
+set reach_um 1.0
+if {[info exists ::env(ECO_ROUTE_REACH)]} {
+    set reach_um $::env(ECO_ROUTE_REACH)
+}
+if {![string is double -strict $reach_um] || $reach_um < 0} {
+    error "eco_route: ECO_ROUTE_REACH must be a distance in um, not $reach_um"
+}
+set reach [expr {round($reach_um * $dbu)}]
 set bin_size [expr {5 * $dbu}]
 set grown {}
 foreach box $boxes {
@@ -84,8 +92,8 @@ foreach box $boxes {
         [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
 }
 lassign [sort_wires [box_bins $grown $bin_size] $bin_size] near fixed
-puts [format "eco_route: %d wires fixed, %d left routed within 1 um of a marker" \
-    [llength $fixed] [llength $near]]
+puts [format "eco_route: %d wires fixed, %d left routed within %g um of a marker" \
+    [llength $fixed] [llength $near] $reach_um]
 set_wire_status $fixed FIXED 5_4_eco_route_fixed
 
 # Drop the guides of the fixed nets
