@@ -97,8 +97,10 @@ at 5 from the sixth pass on, one more than the route had started from::
     [INFO DRT-0199]   Number of violations = 15.
     [INFO DRT-0199]   Number of violations = 5.
 
-Only the wires within 1 um of a marker were free to move, and a wider
-reach was not tried. The script
+Only the wires within 1 um of a marker were free to move. With a reach of
+3 um (``ECO_ROUTE_REACH=3``, 539 wires left free, commit 5a2f778) the
+markers went 254, 27, 32, 31 and 31 in the first five passes, and that
+route was still running when this record was last changed. The script
 keeps a route only when it leaves fewer markers than before, so it would
 pass run r28's database on unchanged; it is not part of the chain to the
 final stage, and run e28 keeps run r28's four markers.
