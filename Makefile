@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TECH_INPUTS = flow/tech_setup.py flow/config.mk
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk constraints/carronade_ta_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/pin_order.txt flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-GLOBAL_PLACE_INPUTS = flow/place.mk flow/place_pre.tcl flow/port_registers.tcl flow/write_region.tcl flow/place_post.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/place_pre.tcl flow/port_registers.tcl flow/write_region.tcl flow/access_region.tcl flow/place_post.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = flow/place_repair.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gated_leaves.tcl flow/cts_balance.tcl
 GRT_INPUTS = flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/grt_slew.tcl scripts/grt_snapshot.tcl
@@ -184,12 +184,14 @@ check:
 
 # The check must fail on a pin order with two east pins swapped, on a placed
 # database with an input that has no buffer, on one with a cell inside a
-# pin-edge blockage and on one with a write control register in channel AB
+# pin-edge blockage, on one with a write control register in channel AB and
+# on one with a gate of a column C bank's read data in channel AB
 test-check:
 	tests/cases/swapped_east_pins/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/unbuffered_input/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/cell_in_pin_keepout/run.sh $(MAKE) BUILD=$(BUILD)
 	CHECK_ODB=$(CHECK_ODB) tests/cases/write_control_astray/run.sh $(MAKE) BUILD=$(BUILD)
+	CHECK_ODB=$(CHECK_ODB) tests/cases/access_gate_astray/run.sh $(MAKE) BUILD=$(BUILD)
 
 # Four-state simulation
 # No control output may be unknown after reset. The case removes a reset and

@@ -524,6 +524,44 @@ added to the region's area. For run r28 the region is x 127.1 to 160.4 um
 and y 102.8 to 137.4 um. The floorplan check holds these registers to the gap, within the 3 um that
 legalisation can move them.
 
+Column C access
+~~~~~~~~~~~~~~~
+
+Synthesis maps each thread multiplexer bit to gates that take two or three
+threads' read data each, and it pairs each bit of threads 5 and 6 with bits
+of threads 0 to 4: thread 5 with one of threads 1 to 4 in a two-input
+gate, thread 6 with two of threads 0 to 4 in a three-input gate. No gate
+takes column C's data alone, so where these gates go is left to global
+placement. In run r28 it put 103 to 184 of the 512 read data loads of each
+column C bank in channel AB. Their wires crossed column B on M5 and M6 and
+came down at its pin edges among that bank's own read data. Two of the seven
+nets of detailed route's last four markers, at thread 1's odd bank, were
+such wires.
+
+``flow/access_region.tcl`` holds every gate on a signal pin of a column C
+bank that takes data of at most one bank outside column C to a region
+beside that bank's pin edge, as high as the bank, for global placement:
+the bank's write merge and address logic, and the first multiplexer gates
+that pair it with one bank of columns A and B. Such a gate then draws one
+wire east from channel AB, where in channel AB it drew one wire west from
+column C and sent its result back east. A gate that takes data of two banks
+outside column C is left free, since held east it would draw two wires over
+the columns instead of one. Registers, clock gates and the clock pin's
+driver stay free, and the search passes buffers and inverters. The region
+starts 2 um beyond the halo, as the pin-edge keep-out of channel AB does, and
+is as wide as its cells need at the placement density with the soft
+blockages, which global placement counts inside every region. It is
+released before legalisation, as the others are. The floorplan check holds
+the same gates east of their bank's pin edge and level with the bank, within
+the 3 um that legalisation can move them.
+
+On the current netlist the regions hold 520 gates beside each bank of
+thread 5 and 264 beside each bank of thread 6, whose 256 three-input gates
+a bank stay free. At global placement the half-perimeter wire length was
+1,420,940 um against 1,312,389 um with no such region and 1,574,474 um with
+every gate on the banks' pins held east (run r29 and two trial placements of
+its netlist).
+
 Pins
 ~~~~
 
@@ -725,8 +763,9 @@ channel's merge logic, which was placed 2 to 8 um from it. Run r20 left 13 of
 its 23 router markers at the banks' pin access there, so a hard blockage 2 um
 wide beyond the halo keeps cells off each of those ten edges, and the rows
 under it are cut before the tap cells go in (``flow/tapcell.tcl``). Column
-C's pin edges face the east region, which is not crowded there, and have no
-keep-out.
+C's pin edges face the east region and have no such blockage; their access
+logic is held 2 um beyond the halo for global placement (see "Column C
+access").
 
 The banks cover M1 to M4, and their pins lie on M4 at the edge. Where the
 last M3 track outside a pin edge is 27 to 32 nm from it, an M3 wire fits on

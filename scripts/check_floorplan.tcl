@@ -473,6 +473,105 @@ section "write control" {
         [format "%d of %d registers outside column C's gap (x %.1f to %.1f, y %.1f to %.1f um)" $astray $total [um $x1] [um $x2] [um $y1] [um $y2]]
 }
 
+# Column C access
+# Every gate on a signal pin of a column C bank that takes data of at most one
+# bank outside column C, other than registers, clock gates and the clock
+# pin's driver, stands east of that bank's pin edge and level with the bank,
+# within the 3 um that legalisation can move it. The search passes buffers
+# and inverters, as flow/access_region.tcl does, so repair buffers on the
+# way are not counted.
+proc access_loads {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $seen $net] >= 0} continue
+            lappend seen $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+                    foreach other [$cell getITerms] {
+                        if {[$other isOutputSignal]} { lappend next [$other getNet] }
+                    }
+                } else {
+                    lappend found $cell
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+proc access_sources {cell} {
+    set found {}
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+            set driver "NULL"
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq "NULL"} break
+            if {[[$driver getMaster] isBlock]} {
+                lappend found $driver
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+            set net "NULL"
+            foreach other [$driver getITerms] {
+                if {[$other isInputSignal] && [$other getSigType] eq "SIGNAL"} { set net [$other getNet] }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+section "column C access" {
+    set east_banks [lmap inst $macros { expr {[regexp {g_thread\W*(\d+)\W} [$inst getName] -> thread] && $thread >= 5 ? $inst : [continue]} }]
+    if {[llength $east_banks] != 4} { error "found [llength $east_banks] banks of threads 5 and 6" }
+    set slack [expr {round(3.0 * $dbu)}]
+    set total 0
+    set shared 0
+    set astray 0
+    foreach bank $east_banks {
+        if {[$bank getOrient] ne "MY"} { error "[$bank getName] is not in MY" }
+        set box [$bank getBBox]
+        set seen [dict create]
+        foreach iterm [$bank getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal]} {
+                set cells [access_loads $net]
+            } else {
+                set cells [lmap other [$net getITerms] { $other getInst }]
+            }
+            foreach cell $cells {
+                set master [$cell getMaster]
+                if {[$master isBlock] || [$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+                if {[dict exists $seen $cell]} continue
+                dict set seen $cell 1
+                set outside [lmap source [access_sources $cell] { expr {[lsearch -exact $east_banks $source] < 0 ? $source : [continue]} }]
+                if {[llength $outside] > 1} {
+                    incr shared
+                    continue
+                }
+                incr total
+                set place [$cell getBBox]
+                if {[$place xMin] < [$box xMax] - $slack || [$place yMin] < [$box yMin] - $slack || [$place yMax] > [$box yMax] + $slack} {
+                    incr astray
+                    if {$astray <= 5} { puts [format "check:      %s stands at x %.1f y %.1f um, %s" [$cell getName] [um [$place xMin]] [um [$place yMin]] [$bank getName]] }
+                }
+            }
+        }
+    }
+    report [expr {$total > 0 && $astray == 0}] "column C access" \
+        [format "%d of %d gates on column C's bank pins west of their pin edge or beyond their bank's height, %d gates with two outside banks not held" $astray $total $shared]
+}
+
 # Scan chains
 # Chains are traced from scan_in[i] through SI pins, past any buffers or
 # inverters that repair has added, to scan_out[i].
