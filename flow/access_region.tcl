@@ -1,22 +1,21 @@
 # Column C access regions
 
-# The plan puts the access logic of column C in the east region, beside the
-# banks' pin edges. Synthesis pairs each read data bit of threads 5 and 6
-# with bits of threads 0 to 4 in the first gates of the thread multiplexers,
-# and global placement put many of these gates in channel AB, so that column
-# C's read data wires crossed column B on M5 and M6 and came down at its pin
-# edges among the bank's own read data (run r28). Every gate on a signal pin
-# of a column C bank that takes data of at most one bank outside column C is
-# held to a region east of its bank's pin edge for global placement: the
-# bank's write merge and address logic, and the first multiplexer gates that
-# pair it with one bank of channel AB. Such a gate then draws one wire east
-# from channel AB, where in channel AB it drew one wire west from column C
-# and sent its result back east. A gate that takes data of two banks outside
-# column C stays free, since it would draw two wires east. Registers, clock
-# gates and the clock pin's driver stay free, and the search passes buffers
-# and inverters. The region starts 2 um beyond the bank's halo, as the
-# pin-edge keep-out of channel AB does, so that the bank's pins keep their
-# access.
+# The plan puts the access logic of column C, each bank's write merge and
+# address logic, in the east region beside the banks' pin edges. That logic
+# reads the bank's read data and drives its write data and address, so in
+# channel AB it draws two wires over column B for each bit. Left to global
+# placement, 122 of its 1,385 gates stood west of the pin edges or beyond
+# their bank's height (a trial placement of run r29's netlist without the
+# region). Every gate on a signal pin of a column C bank that takes no read
+# data of a bank outside column C is held to a region east of its bank's pin
+# edge for global placement. The thread multiplexer's first gates, which
+# synthesis makes to take data of threads 5 and 6 with data of threads 0 to
+# 4, stay free: held east as well, each drew its partner's data east and sent
+# its result back west to the rest of the tree, and global route overflowed
+# over column B's pin edge (run r29). Registers, clock gates and the clock
+# pin's driver stay free, and the search passes buffers and inverters. The
+# region starts 2 um beyond the bank's halo, as the pin-edge keep-out of
+# channel AB does, so that the bank's pins keep their access.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -119,7 +118,7 @@ foreach bank $banks {
             if {[$master isBlock] || [$master isSequential] || [regexp {^ICG} [$master getName]]} continue
             if {[$cell getGroup] ne "NULL" || [lsearch -exact $members $cell] >= 0} continue
             set outside [lmap source [access_sources $cell] { expr {[lsearch -exact $banks $source] < 0 ? $source : [continue]} }]
-            if {[llength $outside] > 1} {
+            if {[llength $outside] > 0} {
                 incr shared
                 continue
             }
@@ -152,7 +151,7 @@ foreach bank $banks {
     set group [odb::dbGroup_create $region $name]
     foreach cell $members { $group addInst $cell }
     incr held [llength $members]
-    puts [format "access_region: %d gates of %s, %.0f um2, in x %.1f to %.1f y %.1f to %.1f um, %d gates with two outside banks free" \
+    puts [format "access_region: %d gates of %s, %.0f um2, in x %.1f to %.1f y %.1f to %.1f um, %d gates with other banks' data free" \
         [llength $members] [$bank getName] $area [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $shared]
 }

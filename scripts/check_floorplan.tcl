@@ -474,7 +474,7 @@ section "write control" {
 }
 
 # Column C access
-# Every gate on a signal pin of a column C bank that takes data of at most one
+# Every gate on a signal pin of a column C bank that takes no read data of a
 # bank outside column C, other than registers, clock gates and the clock
 # pin's driver, stands east of that bank's pin edge and level with the bank,
 # within the 3 um that legalisation can move it. The search passes buffers
@@ -555,7 +555,7 @@ section "column C access" {
                 if {[dict exists $seen $cell]} continue
                 dict set seen $cell 1
                 set outside [lmap source [access_sources $cell] { expr {[lsearch -exact $east_banks $source] < 0 ? $source : [continue]} }]
-                if {[llength $outside] > 1} {
+                if {[llength $outside] > 0} {
                     incr shared
                     continue
                 }
@@ -569,7 +569,7 @@ section "column C access" {
         }
     }
     report [expr {$total > 0 && $astray == 0}] "column C access" \
-        [format "%d of %d gates on column C's bank pins west of their pin edge or beyond their bank's height, %d gates with two outside banks not held" $astray $total $shared]
+        [format "%d of %d gates on column C's bank pins west of their pin edge or beyond their bank's height, %d gates with other banks' data not held" $astray $total $shared]
 }
 
 # Scan chains

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Column C access gate in channel AB
+# Column C write merge gate in channel AB
 
-# Move the gate on a read data bit of a column C bank into channel AB in a
+# Move the write merge gate of a column C bank's bit into channel AB in a
 # copy of the placed database and run the floorplan check on the copy. The
 # check must fail, and on the column C access logic. Arguments: the make
 # command to run the check with. CHECK_ODB names the placed database.
@@ -14,7 +14,7 @@ if [ ! -f "${CHECK_ODB:-}" ]; then
     exit 1
 fi
 
-echo "access_gate_astray: writing a copy of $CHECK_ODB with a column C access gate in channel AB"
+echo "access_gate_astray: writing a copy of $CHECK_ODB with a column C write merge gate in channel AB"
 if ! SOURCE_ODB="$CHECK_ODB" BAD_ODB="$scratch/bad.odb" \
     openroad -no_init -no_splash -exit "$case_dir/move_gate.tcl" > "$scratch/edit.log" 2>&1; then
     cat "$scratch/edit.log"
