@@ -12,7 +12,10 @@ The figures below come from run r18, the run of release 1.0, unless a line
 says otherwise; the clock section and the port budgets give run e28's, the
 last run that reached sign-off (record e28), which kept run r18's outline,
 pins and grid and added keep-outs beside the macros' pin edges inside the
-block. The design is not yet signed off.
+block. The current commit also holds column C's write merge and address
+logic beside its banks' pin edges in placement, which changes no pin,
+outline or grid; its layout has not been finished. The design is not yet
+signed off.
 
 Views
 -----

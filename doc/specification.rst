@@ -452,14 +452,16 @@ x (um)      Region           Contents
                              issue, region decoder
 26 to 59    column A, MY     even macros of threads 0 to 4, pins east
 59 to 89    channel AB       access logic of columns A and B, both write
-                             buses, partial even and odd read OR trees
+                             buses, most thread multiplexer gates (placed
+                             by global placement, see "Column C access")
 89 to 123   column B, R0     odd macros of threads 0 to 4, pins west, each
                              facing its even partner
 125 to 158  column C, MY     both macros of threads 5 and 6, pins east, back
                              to back with column B, two above and two below a
                              gap of about 94 um at mid height
-158 to 194  east region      access logic of column C and its hold buffers,
-                             final thread OR, window register, crossbar,
+158 to 194  east region      access logic of column C (write merge and
+                             address) and its hold buffers, window
+                             register, crossbar,
                              message-return and port registers
 ==========  ===============  ==================================================
 
@@ -473,6 +475,9 @@ the north edge (threads 0 to 2) and two from the south edge (threads 3 and
 with the lower half of column C's gap. The 1,024 wires between channel AB
 and the east region (two read OR trees and two write buses of 256 bits)
 cross columns B and C on M6 above the macros, and on M2 to M7 in the gaps.
+The synthesised thread multiplexers add about 1,000 more, the read data of
+threads 5 and 6 on their way to the multiplexer gates (see "Column C
+access").
 Above a macro only M6 runs east to west. With the five macros spread evenly
 and gaps of 13.7 um (run r13), the crossing came down onto the pin edges of
 the middle macros, and detailed route left its markers there. With the one
@@ -527,40 +532,52 @@ legalisation can move them.
 Column C access
 ~~~~~~~~~~~~~~~
 
-Synthesis maps each thread multiplexer bit to gates that take two or three
-threads' read data each, and it pairs each bit of threads 5 and 6 with bits
-of threads 0 to 4: thread 5 with one of threads 1 to 4 in a two-input
-gate, thread 6 with two of threads 0 to 4 in a three-input gate. No gate
-takes column C's data alone, so where these gates go is left to global
-placement. In run r28 it put 103 to 184 of the 512 read data loads of each
-column C bank in channel AB. Their wires crossed column B on M5 and M6 and
-came down at its pin edges among that bank's own read data. Two of the seven
-nets of detailed route's last four markers, at thread 1's odd bank, were
-such wires.
+The access logic of column C is each bank's write merge and address logic:
+the gates that read the bank's read data for a partial write, drive its
+write data and select its address. In channel AB this logic would draw two
+wires over column B for each bit, the read data out and the write data
+back. Left to global placement, 122 of its 1,385 gates stood west of their
+pin edge or beyond their bank's height (a trial placement of the current
+netlist without the region).
 
 ``flow/access_region.tcl`` holds every gate on a signal pin of a column C
-bank that takes data of at most one bank outside column C to a region
-beside that bank's pin edge, as high as the bank, for global placement:
-the bank's write merge and address logic, and the first multiplexer gates
-that pair it with one bank of columns A and B. Such a gate then draws one
-wire east from channel AB, where in channel AB it drew one wire west from
-column C and sent its result back east. A gate that takes data of two banks
-outside column C is left free, since held east it would draw two wires over
-the columns instead of one. Registers, clock gates and the clock pin's
-driver stay free, and the search passes buffers and inverters. The region
-starts 2 um beyond the halo, as the pin-edge keep-out of channel AB does, and
-is as wide as its cells need at the placement density with the soft
-blockages, which global placement counts inside every region. It is
+bank that takes no read data of a bank outside column C to a region beside
+that bank's pin edge, as high as the bank, for global placement: 264 or 265
+gates a bank on the current netlist. Registers, clock gates and the clock
+pin's driver stay free, and the search passes buffers and inverters. The
+region starts 2 um beyond the halo, as the pin-edge keep-out of channel AB
+does, and is as wide as its cells need at the placement density with the
+soft blockages, which global placement counts inside every region. It is
 released before legalisation, as the others are. The floorplan check holds
-the same gates east of their bank's pin edge and level with the bank, within
-the 3 um that legalisation can move them.
+the same gates east of their bank's pin edge and level with the bank,
+within the 3 um that legalisation can move them.
 
-On the current netlist the regions hold 520 gates beside each bank of
-thread 5 and 264 beside each bank of thread 6, whose 256 three-input gates
-a bank stay free. At global placement the half-perimeter wire length was
-1,420,940 um against 1,312,389 um with no such region and 1,574,474 um with
-every gate on the banks' pins held east (run r29 and two trial placements of
-its netlist).
+The thread multiplexers are not column C's access logic, and the plan's
+partial OR trees of threads 0 to 4 do not survive synthesis. Synthesis
+makes the first gate of each bit take data of threads 5 and 6 with data of
+threads 0 to 4: thread 5 with one of threads 1 to 4 in a two-input gate,
+thread 6 with two of threads 0 to 4 in a three-input gate. No gate takes
+column C's data alone, so each such gate costs a wire over column B wherever
+it stands, and held east it also sends its result back west to the rest of
+the tree. Run r29 held the two-input gates east as well, and global route
+ended with overflow over column B's west edge at y 173 to 212 um and 13%
+more wire than run r28. These gates are left to global placement, which in
+run r28 put 103 to 184 of each column C bank's 512 read data loads in
+channel AB; two of the seven nets of that run's last four router markers,
+at thread 1's odd bank, were such wires coming down at column B's pin edge.
+
+Trial global routes of the placement alone (ten passes, no repair) on the
+current netlist:
+
+=======================================  =========================
+Rule                                     gcells over capacity at
+                                         passes 5 / 10 / end
+=======================================  =========================
+no region                                308 / 3 / 1
+write merge and address logic (current)  1,077 / 20 / 1
+and the two-input multiplexer gates      1,383 / 97 / 53
+(run r29)
+=======================================  =========================
 
 Pins
 ~~~~

@@ -270,6 +270,13 @@ e28    35407df  sign-off,        +0.7      0          +3.1    0         4      7
                 clock buffers
                 slowed, 3
                 shorts
+r29    687cfb8  global route,    -2.6      -          +9.3    208       -      -           -
+                stopped,         (clock               ps      (layer
+                column C         tree)                (clock  table)
+                access regions                        tree)
+                with two-input
+                multiplexer
+                gates
 =====  =======  ===============  ========  =========  ======  ========  =====  ==========  =========
 
 Records:
@@ -349,6 +356,10 @@ Records:
   swap is found, slower leaf clock buffers for early capture registers, and
   the reroute of the markers' nets tried outside the chain
   (``e28_routed_eco.rst``)
+- r29: column C access regions with the two-input multiplexer gates of
+  thread 5, stopped after global route with overflow over column B's west
+  edge, with trial placements and global routes of three other rules
+  (``r29_access_regions.rst``)
 
 Hold buffers inserted by each stage's repair (the routed ECO inserts none):
 
@@ -392,5 +403,7 @@ r27    3,164        -             write control in column C's gap,
                                   gives 2,867 that way)
 r28    3,052        734           region sized for its cells, counted
                                   by name
+r29    3,357        -             column C access regions, counted by
+                                  name; global route stopped
 =====  ===========  ============  =====================================
 
