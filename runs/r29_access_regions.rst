@@ -103,7 +103,15 @@ B, and its result goes back west to the rest of the multiplexer tree in
 channel AB, or the tree's other results come east: four crossings of
 column B a bit, where with the gate in channel AB there are three (the
 data of threads 5 and 6 west, the tree's result east). The rule put about
-500 more wires across column B at the height of thread 5's banks.
+500 more wires across column B at the height of thread 5's banks. Of the
+448 nets named in the overflowing gcells of the 20th pass (looked up in
+the clock tree database), 101 run from a buffer at x 160 to 179 um, in or
+beside the access regions, to gates at x 50 to 99 um in channel AB; 90 of
+these trace back through buffers to a held AO22 gate on thread 5's read
+data (88 odd, 2 even), so they are the held gates' results on their way
+back west. Another 38 are outputs of the
+window register (``u_gather.window``), which stands in channel AB at x 79
+to 83 um, to the gather logic in column C's gap.
 
 Trial global routes of the placements alone (ten passes, no timing repair,
 two threads, scratch sessions) agree. Gcells over capacity at passes 5,
