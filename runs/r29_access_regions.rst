@@ -144,7 +144,14 @@ What is open
 - The layout of commit 11b8505 has not been finished. Run r30, its
   ``make signoff`` in a clean clone (synthesis, floorplan and global
   placement taken from this folder and the trial placement, whose regions
-  the committed script reproduces), started at 18:23.
+  the committed script reproduces), started at 18:23. Its placed database
+  passed the floorplan check (0 of 1,384 gates of the rule astray), and
+  placement repair went from -140.5 ps to +1.0 ps. After the clock tree,
+  setup was -5.0 ps and hold -22.1 ps at SS on ``u_issue.inst[5]``, whose
+  capture leaf lies behind a length buffer that the clock tree's net
+  repair put on its branch (clock at 321.0 ps against the gated launch's
+  245.4 ps); the repair stopped there with 3,340 hold cells. Global route
+  was running when this record was written.
 - The markers' mechanism at column B's pin edge is not removed by the
   current rule: the read data of threads 5 and 6 still crosses column B to
   the multiplexer gates in channel AB, as in runs r26 and r28.
