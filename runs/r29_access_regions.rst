@@ -150,8 +150,12 @@ What is open
   setup was -5.0 ps and hold -22.1 ps at SS on ``u_issue.inst[5]``, whose
   capture leaf lies behind a length buffer that the clock tree's net
   repair put on its branch (clock at 321.0 ps against the gated launch's
-  245.4 ps); the repair stopped there with 3,340 hold cells. Global route
-  was running when this record was written.
+  245.4 ps); the repair stopped there with 3,340 hold cells. Its first
+  global route ended with no overflow (gcells over capacity 1,446 / 110 /
+  20 / 1 at passes 5 / 10 / 15 / 20, where run r28 had 529 / 16 / none at
+  passes 5 / 10 / 15) and 1,896,336 um of wire, 3.0% more than run r28's;
+  the repair after it was still running when this record was written, so
+  global route's timing and detailed route are not known.
 - The markers' mechanism at column B's pin edge is not removed by the
   current rule: the read data of threads 5 and 6 still crosses column B to
   the multiplexer gates in channel AB, as in runs r26 and r28.
